@@ -148,3 +148,131 @@ Two image-B tiles are double-buffered: the correlator reads one while the
 other loads. The single image-A tile is reloaded on a miss. Its descriptor is
 read into a register at the start of each frame, so the next keypoint's tile
 can load during the frame.
+
+Units
+-----
+
+The head is built from four units under the top level ``krh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - front end (``krh_front``)
+     - clk
+     - match queue on the 128 x 64 SRAM, tile gather with its tags and set
+       copy, AXI4 read master, tile buffers on six 256 x 128 SRAMs
+   * - core (``krh_core``)
+     - clk
+     - frame sequencer, correlator, network engine with ``LANES`` MAC lanes,
+       three requantizers, sigmoid table, reweighting, four-entry output FIFO
+   * - weight store (``krh_weight_store``)
+     - clk
+     - weight SRAM (64 x 256), bias and requantizer registers, the core side
+       of register commands
+   * - registers (``krh_regs``)
+     - ctl_clk
+     - AXI4-Lite slave, ``CTRL``, status, two register sets, command strobes
+
+The NoC pass-through (``krh_noc_pipe``) and the two reset synchronizers sit
+beside them. Every SRAM, clock gate and synchronizer is behind a wrapper.
+
+Match queue
+~~~~~~~~~~~
+
+Matches are written into the 128 x 64 SRAM one per word. The single port
+serves writes and two reads per frame, the head read and the look-ahead read,
+each in a fixed slot. ``match_in_ready`` is driven by a flop set one cycle
+ahead and is low for a transfer that would meet a read slot, so a burst of
+matches never delays the head (review finding R2). An accepted match is
+captured by a register on the free-running clock and written in the next
+cycle, so no clock gate decision can lose it.
+
+Tile gather
+~~~~~~~~~~~
+
+The gather copies the register set of the match at the queue head when that
+set is not active or its copy is invalid, and every load uses the copy. It
+looks ahead at queued matches of the active set, compares their tiles with
+the tags and issues AXI4 reads for misses. It stops at the first queued match
+of the other set until that match reaches the head and its set is copied, so
+a tile is never fetched with another pair's addresses. A change of the active
+set invalidates the other set's tags, ``COMMIT`` invalidates the named set's
+tags and copy, and a rising ``ENABLE`` invalidates both (review finding R3).
+
+Stopping
+~~~~~~~~
+
+When ``ENABLE`` falls or the queue runs empty, no new match enters the
+correlator, and frames run empty until every match in flight has reached the
+output FIFO and no burst is outstanding. Only then does ``STATUS.STOPPED``
+read 1, and only then do the weight window and the bias copy act (review
+finding R5). The core accepts or refuses each window access when its strobe
+arrives, and stays stopped until an accepted access has finished. The biases
+and requantizer settings are copied from the weight SRAM each time the core
+leaves the stopped state, which includes the first start after a core reset.
+
+Output
+~~~~~~
+
+Results enter a four-entry output FIFO in flops. A frame takes a match only
+while the free entries outnumber the matches in flight, so back-pressure
+stops the head at a frame boundary and is decided from flops (review finding
+R4).
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (0.9375 ns) and ``ctl_clk`` (1.875 ns) enter as ports with aligned
+rising edges. The constraints create both on their ports and time every path
+between them as one core period. There are no synchronizers between them.
+The core tree is built first, and the control tree's root is padded so that
+the insertion delays match within 20 ps at SS and at FF (review finding R12).
+The skew between the two ports is bounded by the integration notes.
+
+A control-domain command reaches the core as a strobe one control cycle long,
+followed by at least one idle control cycle. The core detects its rising edge
+with two flops, which follow the strobe also while the core is in reset, so a
+reset of either side creates no edge (review finding R8). Core status,
+counters and the core's reset state are read directly by the control domain.
+
+Each reset passes through a two-flop synchronizer on both edges (review
+finding R7). Every other flop has a synchronous reset from the synchronized
+reset, or none. No flop has an asynchronous reset, because ASAP7 has no scan
+flop with one. Every clock-gate enable flop resets to open, so every gated
+flop is clocked while its reset is active (review finding R6). The minimum
+reset lengths are in the interface note: 8 ``clk`` cycles for ``rst_n`` and 4
+``ctl_clk`` cycles for ``ctl_rst_n``. They cover the synchronizer (2 cycles),
+the enable flop (1) and one gated edge (1), with margin.
+
+A core reset alone empties the queue, the tags and the pipeline, lowers
+``match_in_ready`` and withdraws any offered result, and the registers keep
+their values. A control reset alone returns the registers to their reset
+values, ``ENABLE`` falls, and the core drains with its queue intact. The
+copies of the register sets protect every load in progress (review finding
+R9).
+
+In ``shift`` mode both clock ports carry the 100 MHz test clock, ``scan_en`` is
+1 and the resets are held inactive. Chains hold at most 400 flops and one
+clock domain each, and they are stitched by location after placement. Every
+clock gate takes ``scan_en`` on its test enable.
+
+Clock gating and power
+----------------------
+
+At least 90% of the head's own flops sit behind integrated clock gates. The
+gates are coarse per unit and finer per group of eight lanes. Every gate
+enable comes straight from a flop computed one cycle ahead and replicated per
+lane group, since an enable must meet its setup at the gate's early clock.
+Operand isolation holds the multiplier operands through their gates and never
+adds logic inside a lane's accumulate loop.
+
+The pass-through's 580 flops are clocked in every run. They are about a
+quarter of the full-rate flop clock load, so they count in the idle budget
+(review finding R11). Each stage is one compact bank on its own short leaf.
+The testbench has three sustained runs for power: full rate (a match offered
+every frame with tiles resident), quarter rate, and idle (clocks running, no
+matches), all with the NoC inputs constant. Idle must stay within 15% and
+quarter rate within 40% of the full-rate standard-cell power.
