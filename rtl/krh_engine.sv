@@ -219,6 +219,7 @@ module krh_engine #(
   // LAYER 1 REQUANTIZER
   logic clk_rq1_input;
   logic signed [23:0] rq1_value;
+  logic [15:0]        rq1_scale;
   logic [3:0]         rq1_tag;
 
   krh_clock_gate u_rq1_input_gate (
@@ -228,8 +229,11 @@ module krh_engine #(
     .gated_clk (clk_rq1_input)
   );
 
+  // The scale is held next to the requantizer, so that the multiply
+  // does not start from the weight store.
   always_ff @(posedge clk_rq1_input) begin
     rq1_value <= capture[5'(rq1_index)];
+    rq1_scale <= rq_scale[0 +: 16];
     rq1_tag <= rq1_index;
   end
 
@@ -248,7 +252,7 @@ module krh_engine #(
     .scan_en   (scan_en),
     .in_load   (rq1_load),
     .in_value  (rq1_value),
-    .scale     (rq_scale[0 +: 16]),
+    .scale     (rq1_scale),
     .shift     (rq_shift[0 +: 6]),
     .relu      (1'b1),
     .in_tag    (rq1_tag),
@@ -264,6 +268,7 @@ module krh_engine #(
   logic signed [23:0] rq2_value;
   logic               rq2_value_layer3;
   logic [3:0]         rq2_value_index;
+  logic [15:0]        rq2_scale;
   logic signed [23:0] layer3_sum;
 
   assign layer3_sum = capture[16 + 32'(rq2_index[1:0])] + capture[20 + 32'(rq2_index[1:0])];
@@ -279,6 +284,7 @@ module krh_engine #(
     rq2_value <= rq2_layer3 ? layer3_sum : capture[16 + 32'(rq2_index)];
     rq2_value_layer3 <= rq2_layer3;
     rq2_value_index <= rq2_index;
+    rq2_scale <= rq2_layer3 ? rq_scale[32 +: 16] : rq_scale[16 +: 16];
   end
 
   logic              x2_soon;
@@ -296,7 +302,7 @@ module krh_engine #(
     .scan_en   (scan_en),
     .in_load   (rq2_load),
     .in_value  (rq2_value),
-    .scale     (rq2_value_layer3 ? rq_scale[32 +: 16] : rq_scale[16 +: 16]),
+    .scale     (rq2_scale),
     .shift     (rq2_value_layer3 ? rq_shift[12 +: 6] : rq_shift[6 +: 6]),
     .relu      (!rq2_value_layer3),
     .in_tag    ({rq2_value_layer3, rq2_value_index}),

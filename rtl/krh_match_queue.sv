@@ -105,6 +105,8 @@ module krh_match_queue
   logic        next_valid_q;
   logic        head_stale;
   logic        next_stale;
+  logic        head_fresh_q;
+  logic        next_fresh_q;
   match_t      head_q;
   match_t      next_q;
   logic [63:0] ram_rdata;
@@ -188,6 +190,8 @@ module krh_match_queue
       next_valid_q <= 1'b0;
       head_stale <= 1'b0;
       next_stale <= 1'b0;
+      head_fresh_q <= 1'b0;
+      next_fresh_q <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 7'(capture_valid);
       read_pointer <= read_pointer + 7'(read_go);
@@ -199,6 +203,8 @@ module krh_match_queue
       next_valid_q <= next_from_ram | (next_valid_q & ~head_take);
       head_stale <= head_from_next | head_from_ram;
       next_stale <= next_from_ram;
+      head_fresh_q <= head_valid_q & ~head_take;
+      next_fresh_q <= next_valid_q & ~head_take;
     end
   end
 
@@ -246,10 +252,10 @@ module krh_match_queue
 
   // OUTPUTS
   assign head_valid = head_valid_q;
-  assign head_fresh = head_valid_q & ~head_stale;
+  assign head_fresh = head_fresh_q;
   assign head_match = head_q;
   assign next_valid = next_valid_q;
-  assign next_fresh = next_valid_q & ~next_stale;
+  assign next_fresh = next_fresh_q;
   assign next_set = next_q.set;
   assign queue_count = count;
   assign queue_empty = count == 8'd0;

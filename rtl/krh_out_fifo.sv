@@ -25,7 +25,11 @@ module krh_out_fifo #(
   logic [POINTER:0]   count_next;
   logic [DEPTH-1:0]   entry_gate;
   logic [63:0]        entry [DEPTH];
+  logic               valid_q;
 
+  // The port closes in the first cycle of the synchronized reset, one edge
+  // before the flops clear.
+  assign out_valid = valid_q && !rst;
   assign pop = out_valid && out_ready;
   assign count_next = count + (POINTER + 1)'(write) - (POINTER + 1)'(pop);
 
@@ -35,7 +39,7 @@ module krh_out_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      out_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= (write_pointer == POINTER'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
@@ -44,7 +48,7 @@ module krh_out_fifo #(
         read_pointer <= (read_pointer == POINTER'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
-      out_valid <= count_next != '0;
+      valid_q <= count_next != '0;
     end
   end
 

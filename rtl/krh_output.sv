@@ -251,11 +251,18 @@ module krh_output
     .gated_clk (clk_count)
   );
 
+  // The upper half counts on a flag of a full lower half, kept one write
+  // ahead, so no carry runs through all 32 bits behind out_write.
+  logic low_full;
+
   always_ff @(posedge clk_count) begin
     if (rst) begin
       match_count <= 32'd0;
+      low_full <= 1'b0;
     end else if (out_write) begin
-      match_count <= match_count + 32'd1;
+      match_count[15:0] <= match_count[15:0] + 16'd1;
+      match_count[31:16] <= match_count[31:16] + 16'(low_full);
+      low_full <= match_count[15:0] == 16'hfffe;
     end
   end
 

@@ -78,29 +78,75 @@ module krh_requant #(
     .gated_clk (clk_round)
   );
 
-  // MULTIPLY, TWO HALVES OF THE SCALE
-  logic signed [WIDTH+8:0]  low_product;
-  logic signed [WIDTH+8:0]  high_product;
-  logic [5:0]               multiply_shift;
-  logic                     multiply_relu;
-  logic [TAG_WIDTH-1:0]     multiply_tag;
+  // MULTIPLY INTO CARRY-SAVE FORM
+  // One row per scale bit, reduced by 3:2 compressors to a sum and a carry
+  // row. The carry-propagate add waits for the next stage, because the
+  // multiply and the add do not fit one core period together.
+  localparam int ROWS = 16;
+  localparam int LEVELS = 6;
+
+  function automatic int rows_at(input int level);
+    int rows;
+    rows = ROWS;
+    for (int i = 0; i < level; i++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  logic [PRODUCT-1:0] tree [LEVELS+1][ROWS];
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_row
+    assign tree[0][i] = scale[i] ? PRODUCT'(in_value) << i : '0;
+  end
+
+  for (genvar level = 1; level <= LEVELS; level++) begin : g_level
+    localparam int ABOVE = rows_at(level - 1);
+    localparam int GROUPS = ABOVE / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_compress
+      logic [PRODUCT-1:0] a;
+      logic [PRODUCT-1:0] b;
+      logic [PRODUCT-1:0] c;
+
+      assign a = tree[level-1][3*g];
+      assign b = tree[level-1][3*g+1];
+      assign c = tree[level-1][3*g+2];
+      assign tree[level][2*g] = a ^ b ^ c;
+      assign tree[level][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar i = 3 * GROUPS; i < ABOVE; i++) begin : g_pass
+      assign tree[level][i - GROUPS] = tree[level-1][i];
+    end
+
+    for (genvar i = ABOVE - GROUPS; i < ROWS; i++) begin : g_unused
+      assign tree[level][i] = '0;
+    end
+  end
+
+  logic [PRODUCT-1:0]   partial_sum;
+  logic [PRODUCT-1:0]   partial_carry;
+  logic [5:0]           multiply_shift;
+  logic                 multiply_relu;
+  logic [TAG_WIDTH-1:0] multiply_tag;
 
   always_ff @(posedge clk_multiply) begin
-    low_product <= in_value * $signed({1'b0, scale[7:0]});
-    high_product <= in_value * $signed({1'b0, scale[15:8]});
+    partial_sum <= tree[LEVELS][0];
+    partial_carry <= tree[LEVELS][1];
     multiply_shift <= shift;
     multiply_relu <= relu;
     multiply_tag <= in_tag;
   end
 
-  // SUM OF THE HALVES
+  // CARRY-PROPAGATE ADD
   logic signed [PRODUCT-1:0] product;
   logic [5:0]                sum_shift;
   logic                      sum_relu;
   logic [TAG_WIDTH-1:0]      sum_tag;
 
   always_ff @(posedge clk_sum) begin
-    product <= PRODUCT'(low_product) + (PRODUCT'(high_product) <<< 8);
+    product <= partial_sum + partial_carry;
     sum_shift <= multiply_shift;
     sum_relu <= multiply_relu;
     sum_tag <= multiply_tag;

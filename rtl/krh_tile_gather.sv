@@ -230,30 +230,63 @@ module krh_tile_gather
   end
 
   // TILE ORIGIN
-  logic [6:0]         start_kx;
-  logic [6:0]         start_ky;
-  logic signed [11:0] start_x0;
-  logic signed [11:0] start_y0;
-  logic [9:0]         start_y_first;
-  logic               start_x_empty;
-  logic [3:0]         start_x_first;
-  logic [3:0]         start_x_last;
-  logic [11:0]        start_x_offset;
-  logic [34:0]        start_base;
+  // The three possible loads get their origins ahead of the start
+  // decision, which arrives late in the cycle and only selects one.
+  typedef struct packed {
+    logic signed [11:0] y0;
+    logic               y_in_map;
+    logic [9:0]         y_first;
+    logic               x_empty;
+    logic [3:0]         x_first;
+    logic [3:0]         x_last;
+    logic [34:0]        address;
+  } origin_t;
 
+  function automatic logic row_in_map_of(input logic signed [11:0] y, input logic [9:0] height_m1);
+    return ~y[11] & (y[10:0] <= {1'b0, height_m1});
+  endfunction
+
+  function automatic origin_t origin_of(input logic signed [11:0] x0, input logic signed [11:0] y0,
+                                        input logic [39:0] base, input set_t geometry);
+    origin_t     origin;
+    logic [11:0] x_offset;
+    origin.y0 = y0;
+    origin.y_in_map = row_in_map_of(y0, geometry.height_m1);
+    origin.y_first = y0[11] ? 10'd0 : y0[9:0];
+    origin.x_empty = x0 > signed'({2'b00, geometry.width_m1});
+    origin.x_first = x0[11] ? 4'(-x0) : 4'd0;
+    origin.x_last = (x0 + 12'sd15 > signed'({2'b00, geometry.width_m1})) ? 4'({2'b00, geometry.width_m1} - x0) : 4'd15;
+    x_offset = x0 + 12'(origin.x_first);
+    origin.address = base[39:5] + 35'(x_offset);
+    return origin;
+  endfunction
+
+  function automatic logic signed [11:0] tile_origin(input logic [6:0] k);
+    return signed'(12'(k) * 12'd12 - 12'd2);
+  endfunction
+
+  origin_t     origin_a;
+  origin_t     origin_head_b;
+  origin_t     origin_next_b;
+  origin_t     start_origin;
+  logic [6:0]  start_kx;
+  logic [6:0]  start_ky;
+
+  assign origin_a = origin_of(signed'({2'b00, head_ax[9:4], 4'd0}), signed'({2'b00, head_ay[9:4], 4'd0}),
+                              copy.base_a, copy);
+  assign origin_head_b = origin_of(tile_origin(head_kx), tile_origin(head_ky), copy.base_b, copy);
+  assign origin_next_b = origin_of(tile_origin(next_kx), tile_origin(next_ky), copy.base_b, copy);
+  // An AND-OR select, because Yosys shares the three adders behind a mux
+  // and so puts one of them back after the decision.
+  assign start_origin = ({$bits(origin_t){start_a}} & origin_a)
+                      | ({$bits(origin_t){start_head_b}} & origin_head_b)
+                      | ({$bits(origin_t){~start_a & ~start_head_b}} & origin_next_b);
   assign start_kx = start_head_b ? head_kx : next_kx;
   assign start_ky = start_head_b ? head_ky : next_ky;
-  assign start_x0 = start_a ? signed'({2'b00, head_ax[9:4], 4'd0}) : signed'(12'(start_kx) * 12'd12 - 12'd2);
-  assign start_y0 = start_a ? signed'({2'b00, head_ay[9:4], 4'd0}) : signed'(12'(start_ky) * 12'd12 - 12'd2);
-  assign start_y_first = start_y0[11] ? 10'd0 : start_y0[9:0];
-  assign start_x_empty = start_x0 > signed'({2'b00, copy.width_m1});
-  assign start_x_first = start_x0[11] ? 4'(-start_x0) : 4'd0;
-  assign start_x_last = (start_x0 + 12'sd15 > signed'({2'b00, copy.width_m1})) ? 4'({2'b00, copy.width_m1} - start_x0) : 4'd15;
-  assign start_x_offset = start_x0 + 12'(start_x_first);
-  assign start_base = start_a ? copy.base_a[39:5] : copy.base_b[39:5];
 
   // LOAD SEQUENCER
   logic signed [11:0] load_y;
+  logic               row_in_map;
   logic [3:0]         load_row;
   logic [4:0]         load_col;
   logic [3:0]         load_x_first;
@@ -268,7 +301,6 @@ module krh_tile_gather
 
   logic [18:0] pitch_beats;
   logic        row_end;
-  logic        row_in_map;
   logic        in_span;
   logic [4:0]  span_left;
   logic [7:0]  page_left;
@@ -277,7 +309,6 @@ module krh_tile_gather
 
   assign pitch_beats = copy.pitch[23:5];
   assign row_end = load_col[4];
-  assign row_in_map = ~load_y[11] & (load_y[10:0] <= {1'b0, copy.height_m1});
   assign in_span = row_in_map & ~load_x_empty & (load_col[3:0] >= load_x_first) & (load_col[3:0] <= load_x_last);
   assign span_left = {1'b0, load_x_last} - load_col + 5'd1;
   assign page_left = 8'd128 - {1'b0, burst_address[6:0]};
@@ -323,13 +354,19 @@ module krh_tile_gather
     end
   end
 
+  // The count follows the start by one cycle, to keep the incrementer off
+  // the start decision. The gate is open in that cycle.
+  logic started;
+
   always_ff @(posedge load_clk) begin
     if (rst) begin
       load_state <= LOAD_IDLE;
+      started <= 1'b0;
       tile_count <= '0;
     end else begin
       load_state <= load_state_d;
-      tile_count <= tile_count + 32'(start);
+      started <= start;
+      tile_count <= tile_count + 32'(started);
     end
   end
 
@@ -338,16 +375,17 @@ module krh_tile_gather
       LOAD_IDLE: begin
         if (start) begin
           load_slot <= start_slot;
-          load_y <= start_y0;
+          load_y <= start_origin.y0;
+          row_in_map <= start_origin.y_in_map;
           load_row <= 4'd0;
           load_col <= 5'd0;
-          load_x_first <= start_x_first;
-          load_x_last <= start_x_last;
-          load_x_empty <= start_x_empty;
-          load_y_bits <= start_y_first;
+          load_x_first <= start_origin.x_first;
+          load_x_last <= start_origin.x_last;
+          load_x_empty <= start_origin.x_empty;
+          load_y_bits <= start_origin.y_first;
           load_step <= 4'd0;
           load_product <= '0;
-          row_address <= start_base + 35'(start_x_offset);
+          row_address <= start_origin.address;
         end
       end
       LOAD_MULTIPLY: begin
@@ -364,6 +402,7 @@ module krh_tile_gather
           load_row <= load_row + 4'd1;
           load_col <= 5'd0;
           load_y <= load_y + 12'sd1;
+          row_in_map <= row_in_map_of(load_y + 12'sd1, copy.height_m1);
           row_address <= next_row_address;
           burst_address <= next_row_address;
         end else if (req_valid & req_ready) begin
