@@ -47,7 +47,7 @@ that carries this table.
      - Back-pressure as a match finishes lets a later result overwrite an
        earlier one.
      - serious
-     - A four-entry output FIFO; a frame takes a match only while free
+     - An output FIFO (six entries, see the specification); a frame takes a match only while free
        entries outnumber matches in flight.
      - ``test=backpressure``
      - @R4@

@@ -1,5 +1,5 @@
-Frame schedule
-==============
+Quartzite-KRH frame schedule
+============================
 
 The core works in frames of 28 cycles. A match can be taken only in slot 0
 of a frame, so with tiles resident and the output drained one match

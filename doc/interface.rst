@@ -312,7 +312,7 @@ withdrawn before its transfer, and the data is stable while valid is high.
 Otherwise it is high, also while the head is idle or stopped. A match that is
 accepted is always written to the queue. Ready may be high while valid is low.
 
-``match_out_valid`` comes from the four-entry output FIFO. The head never
+``match_out_valid`` comes from the six-entry output FIFO. The head never
 withdraws a result once offered, except by a core reset.
 
 AXI4 read master
@@ -352,8 +352,9 @@ Responses and their latency:
 - A register access is answered one or two control cycles after it is taken.
 - A weight window access or a ``COMMIT`` write is passed to the core as a
   strobe. The core accepts or refuses it when the strobe arrives and returns
-  the outcome, which the slave answers with. This takes about four control
-  cycles.
+  the outcome, which the slave answers with. The slave samples the outcome
+  two control cycles after the strobe ends, so the response comes about
+  five control cycles after the access is taken.
 - An access that needs the core (weight window, ``COMMIT``) while the core
   domain is in reset, or that a core reset cuts off, is answered with SLVERR
   and has no effect.
@@ -558,7 +559,8 @@ own clock after the port changes. The clocks must run during reset.
      - 8 ``clk`` cycles
      - the queue, tags, tile buffers' valid bits, the pipeline, the output
        FIFO (an offered result is withdrawn), copies of the register sets,
-       biases, counters and error capture; the AXI4 read master
+       counters and error capture, the AXI4 read master; the biases are
+       copied again before the first frame
      - the registers of ``ctl_clk`` (sets, ``CTRL``), the weight SRAM
    * - ``ctl_rst_n`` alone
      - 4 ``ctl_clk`` cycles

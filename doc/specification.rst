@@ -140,8 +140,10 @@ tile (channels 0 to 15 and 16 to 31), at word address 16 ly + lx.
 - Positions of a tile outside the map are written as zeros and are never
   read from memory. Each tile row inside the map is one burst of up to 16
   beats, split in two where it would cross a 4 KB boundary.
-- A tag holds the tile coordinates, the register set, a valid bit and an
-  error bit. A tile is resident when its tag is valid, its set and
+- A tag holds the tile coordinates, a valid bit and an error bit. Every tag
+  is cleared whenever a register set is copied, and only the active set's
+  tiles are ever loaded, so every valid tag belongs to the active set and the
+  tag needs no set field. A tile is resident when its tag is valid, its
   coordinates match and its load has finished.
 
 Two image-B tiles are double-buffered: the correlator reads one while the
@@ -167,7 +169,7 @@ The head is built from four units under the top level ``krh``.
    * - core (``krh_core``)
      - clk
      - frame sequencer, correlator, network engine with ``LANES`` MAC lanes,
-       three requantizers, sigmoid table, reweighting, four-entry output FIFO
+       three requantizers, sigmoid table, reweighting, six-entry output FIFO
    * - weight store (``krh_weight_store``)
      - clk
      - weight SRAM (64 x 256), bias and requantizer registers, the core side
@@ -217,10 +219,22 @@ leaves the stopped state, which includes the first start after a core reset.
 Output
 ~~~~~~
 
-Results enter a four-entry output FIFO in flops. A frame takes a match only
+Results enter a six-entry output FIFO in flops. A frame takes a match only
 while the free entries outnumber the matches in flight, so back-pressure
 stops the head at a frame boundary and is decided from flops (review finding
-R4).
+R4). The plan had four entries. A result enters the FIFO 134 cycles after its
+match was taken, so five matches are in flight at full rate, and four
+entries would never let a frame take a match. Six entries hold the five in
+flight and one result that the receiver has not yet taken.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+The slot table of every unit, the weight word read in each slot and the
+latency of one match are in the frame schedule note (Quartzite-KRH frame
+schedule). Layer 2 of a match runs two frames after its layer 1 and layer 3
+one frame after that, because layer 2 reads weight words 0 to 15 at the start
+of a frame's word sequence and needs all 16 layer-1 results first.
 
 Clocks, resets and modes
 ------------------------

@@ -3,7 +3,7 @@ module krh
   import krh_pkg::*;
 #(
   parameter int LANES = 32,
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 24
 ) (
   input  logic                   clk,
   input  logic                   ctl_clk,
