@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=full_rate",

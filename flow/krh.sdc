@@ -134,9 +134,10 @@ if {$krh_mode eq "shift"} {
   set_output_delay {*}$control_outside -max 4000.0 -add_delay [get_ports scan_out*]
   set_output_delay {*}$control_outside -min 0.0 -add_delay [get_ports scan_out*]
 } else {
-  set_input_delay {*}$core_outside 0.0 [get_ports scan_in*]
-  set_output_delay {*}$core_outside 0.0 [get_ports scan_out*]
-  # Functional mode: scan_in reaches only the SI pins of the first flops,
-  # which are never captured while scan_en is held low, so no hold is needed.
-  set_false_path -hold -from [get_ports scan_in*]
+  # Functional mode: the scan ports sit beside the match streams on the west
+  # edge and take their budget.
+  set_input_delay {*}$core_outside -max 420.0 [get_ports scan_in*]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+  set_output_delay {*}$core_outside -max 420.0 [get_ports scan_out*]
+  set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 }

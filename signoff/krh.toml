@@ -38,3 +38,55 @@ scheme = "synchroniser"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, both edges through two-flop synchronizers"
+
+# In shift the functional ports keep their budgets, since the neighbours'
+# logic and wires do not scale with the test clock.
+[[timing.port]]
+name = "match_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "noc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# In func the scan ports carry no function; they sit on the west edge beside
+# the match streams and take the same budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Clocks, resets and scan_en: the same driver and load as every other port.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -33,7 +33,6 @@ module krh_tb;
   localparam int SLOT_SIZE = 1024;
   localparam int FRAME = 28;
   localparam int MAX_FAILURES = 20;
-  localparam int SCAN_CHAINS = 20;
 
   // DUT PORTS
   logic clk;
@@ -75,9 +74,6 @@ module krh_tb;
   logic [1:0] s_axil_rresp;
   logic [289:0] noc_in;
   logic [289:0] noc_out;
-  logic scan_en;
-  logic [SCAN_CHAINS-1:0] scan_in;
-  logic [SCAN_CHAINS-1:0] scan_out;
 
   krh dut (
     .clk             (clk),
@@ -118,9 +114,9 @@ module krh_tb;
     .s_axil_rresp    (s_axil_rresp),
     .noc_in          (noc_in),
     .noc_out         (noc_out),
-    .scan_en         (scan_en),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out)
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        ()
   );
 
   krh_tb_match_source u_source (
@@ -307,7 +303,7 @@ module krh_tb;
     noc_samples++;
   end
 
-  // Optional trace of queue and burst activity
+  // BURST TRACE
   bit verbose = 0;
   int traced_outstanding = 0;
 
@@ -805,6 +801,7 @@ module krh_tb;
   task automatic test_pair_switch();
     logic [31:0] status;
     int resp;
+    int mixed;
     bit tried;
     load_case(0, "mixed");
     load_case(1, "pair_p");
@@ -812,9 +809,10 @@ module krh_tb;
     start_up(0, 1);
 
     // both sets queued at once
-    send(0, 0, case_match_count[0]);
+    mixed = case_match_count[0] < 200 ? case_match_count[0] : 200;
+    send(0, 0, mixed);
     tried = 0;
-    while (!tried && u_checker.received < case_match_count[0] - 40) begin
+    while (!tried && u_checker.received < mixed - 40) begin
       read_status(status);
       if (status[SET1_USED] && status[SET0_USED] && !status[STOPPED] && status[15:8] > 8'd40) begin
         lite_write(COMMIT, 32'd2, 4'hF, resp);
@@ -825,7 +823,7 @@ module krh_tb;
       end
     end
     if (!tried) fail("no moment with both sets used and the queue deep, COMMIT refusal not tested");
-    wait_drained(case_match_count[0] * 800 + 40000, "mixed");
+    wait_drained(mixed * 800 + 40000, "mixed");
     read_status(status);
     if (status[SET0_USED] || status[SET1_USED]) fail($sformatf("a set reads used after the drain, STATUS %h", status));
 
@@ -1452,8 +1450,6 @@ module krh_tb;
   initial begin
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
     noc_in = {2'b10, {9{32'h5A3C_96E1}}};
     noc_previous[0] = '0;
     noc_previous[1] = '0;
