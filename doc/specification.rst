@@ -290,3 +290,107 @@ The testbench has three sustained runs for power: full rate (a match offered
 every frame with tiles resident), quarter rate, and idle (clocks running, no
 matches), all with the NoC inputs constant. Idle must stay within 15% and
 quarter rate within 40% of the full-rate standard-cell power.
+
+Timing plan
+-----------
+
+At SS a scan flop takes 105 to 125 ps from clock to output and 20 to 40 ps of
+setup. With 28 ps of uncertainty and 5% derates on data and unshared clock,
+about 700 ps of logic and wire remain in the 937.5 ps core period, and every
+stage is sized for that (review finding R13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stage plan
+   * - SRAM read to correlator
+     - SRAM output straight into an operand register beside the multipliers
+   * - multiplier
+     - one stage per 8 x 8 product, in the correlator and in the lanes
+   * - adder tree
+     - 32 products to one sum in two stages
+   * - lane accumulate
+     - a 24-bit add in a one-cycle loop with only the bias preload mux
+   * - requantizer
+     - product in carry-save form, then the 40-bit add, then shift, round and
+       saturate
+   * - gate enables
+     - a flop per gate, computed one cycle ahead
+   * - control to core
+     - one core period, register to register, with the trees matched within
+       20 ps and 20 ps of port skew in the uncertainty
+
+Long paths are fixed in the RTL while that is cheap. The trial target is
+placed setup slack at SS in ``func``, with scan flops, clock gates, 5% OCV
+and uncertainty, no worse than about -47 ps (5% of the period). SLVT cells
+stay at or below 32% of all cells. The first placed netlist has none.
+
+Floorplan
+---------
+
+The outline follows from the trial netlist at a starting utilization of 54%,
+counted as cells at scan-flop size plus macros over the core, and an aspect
+ratio of about 1.6 with the long sides north and south. The scripts derive
+every position from the outline by rule, so the floorplan follows a new
+netlist until the outline is fixed at RTL freeze.
+
+- The six tile SRAMs (16.72 x 84 um each, pins on the M4 left edge) form one
+  row across the east part of the core. From west to east: B tile 0, B tile 1
+  and the A tile. Each tile's halves face each other (MY and R0) across a
+  12 um channel that holds the tile's write logic.
+- A north band of rows (about 17 um) lies above the row and a south band
+  (about 50 um) below it. The north band holds the pass-through's first stage
+  and port buffers. The south band lies under the SRAMs' read pins and is
+  meant for the correlator and the tile gather.
+- The weight SRAM (33.25 x 46.8 um) sits west of the row beside the network
+  engine, top-aligned with the row. The queue SRAM (16.72 x 21.6 um) sits
+  near the west edge beside the match ports.
+- Pins: ``noc_in`` on the north edge and ``noc_out`` on the south edge, each
+  bit's output below its input, on M5 over the SRAM row; ``m_axi_*`` on the
+  east edge in the south band; the match streams, ``s_axil_*``, scan, clocks
+  and resets on the west edge, clocks and resets in its middle.
+- Every macro has a 1.08 um halo and sits on the placement grid. Soft
+  blockages of 8 um cover the mouths of the channels.
+- Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5
+  (5.4 um pitch), M6 (5.4 um) and M7 (10.8 um), and M8 and M9 straps at
+  21.6 um that carry the VDD and VSS pins on M9. SRAM supply pins on M4 are
+  strapped on M5 at 2.7 um.
+
+The trial placement (run r03 in runs/) gives a die of 247.536 x 155.520 um.
+Its density by region is the measure of review finding R10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - budget
+     - trial placement (r03)
+   * - north band
+     - 30%
+     - 6.7%
+   * - south band
+     - 60%
+     - 27.6%
+   * - west part
+     - 65%
+     - 51.2%
+   * - each tile channel
+     - 60%
+     - 33.1 to 48.3%
+   * - core
+     - 54% at the floorplan
+     - 39.3% of the rows (cells only)
+
+The budgets leave room for the clock tree, hold buffers on the SRAM inputs
+(about five per input) and timing repair, which added 8 to 24% of cell area
+in comparable runs.
+
+Size
+----
+
+The first synthesis at ``LANES`` = 32 has 72,635 cells (run r01), against a
+planned 42,700. None of the allowed values of ``LANES`` comes near 50,000:
+16 lanes would leave about 62,000 cells and miss the throughput of 28 cycles
+per match, and 48 lanes would give about 83,000. ``LANES`` stays at 32. The
+counts by unit are in run r01.

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS in ``func``. Each
+record gives the tool's own lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - 0dcef52
+     - synthesis
+     - -99 (ideal clocks, no wires)
+     - -1,500
+     - not judged
+     - not run
+     - not run
+     - 72,635 cells, 19,186 um2 with macros
+     - r01_trial_synthesis.rst
+   * - r02
+     - 00c033b
+     - synthesis
+     - +102.5
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 70,294 cells, 19,016 um2 with macros
+     - r02_synthesis_timing.rst
+   * - r03
+     - d9b26f2
+     - detailed placement
+     - -0.85
+     - -0.85
+     - not judged (no tree)
+     - not run
+     - not run
+     - 20,076 um2, 55% of the core
+     - r03_placement.rst
