@@ -305,12 +305,18 @@ withdrawn before its transfer, and the data is stable while valid is high.
 
 - in the cycles whose transfer would meet one of the queue's two fixed read
   slots of the frame (two cycles in every 28 while frames run),
+- in the cycles whose transfer would meet a read that refills the head or
+  look-ahead register while no frame runs,
 - while the queue holds 128 matches, counting one accepted in the cycle before,
 - while the core domain is in reset, as seen after its synchronizer,
 - in the first cycle after the core reset ends.
 
-Otherwise it is high, also while the head is idle or stopped. A match that is
-accepted is always written to the queue. Ready may be high while valid is low.
+Otherwise it is high, also while the head is idle or stopped. While no frame
+runs, the queue issues its refill reads one at a time, so ready is low in at
+most one cycle of any four. A stopped head with an empty queue lowers ready in
+exactly two cycles while matches arrive, one for each register. A match that
+is accepted is always written to the queue. Ready may be high while valid is
+low.
 
 ``match_out_valid`` comes from the six-entry output FIFO. The head never
 withdraws a result once offered, except by a core reset.
@@ -323,6 +329,12 @@ The master reads feature tiles for the tile gather. Every burst is INCR with
 At most eight bursts are outstanding. All bursts use one ID, so data returns
 in order. ``m_axi_rready`` is high whenever a burst is outstanding, because the
 tile buffers always have room for the data that was asked for.
+
+When ``ENABLE`` falls, a tile load in progress is abandoned. A burst that was
+decided before the ``clk`` edge that takes the write to ``CTRL`` can still
+appear on the read address channel in the cycle after that edge, but no later
+burst is requested until ``ENABLE`` is set again. Bursts already requested
+complete normally.
 
 A beat whose RRESP is SLVERR or DECERR is written to the tile buffer as zeros.
 The tile is marked with an error, which every match that uses the tile

@@ -271,6 +271,13 @@ module krh_tb;
   logic [289:0] noc_previous [2];
   int noc_samples = 0;
   bit noc_random = 0;
+  bit fill_watch = 0;
+  int fill_low_cycles = 0;
+  longint fill_low_last = 0;
+  bit enable_off = 0;
+  longint enable_off_cycle = 0;
+  bit arvalid_previous = 0;
+  bit ar_taken_previous = 0;
 
   always @(core_sample) begin
     core_history = {core_history[3:0], !rst_n};
@@ -295,6 +302,18 @@ module krh_tb;
       ready_cycles++;
       if (!match_in_ready && u_source.accepted - u_checker.received < 120) ready_low_cycles++;
     end
+
+    if (fill_watch && !match_in_ready && u_source.accepted < 120) begin
+      if (fill_low_cycles > 0 && cycle - fill_low_last < 4)
+        fail($sformatf("match_in_ready low %0d cycles after its last low cycle while stopped", cycle - fill_low_last));
+      fill_low_cycles++;
+      fill_low_last = cycle;
+    end
+
+    if (enable_off && cycle > enable_off_cycle && m_axi_arvalid && (!arvalid_previous || ar_taken_previous))
+      fail($sformatf("burst to %h requested %0d cycles after ENABLE fell", m_axi_araddr, cycle - enable_off_cycle + 1));
+    arvalid_previous = m_axi_arvalid;
+    ar_taken_previous = m_axi_arvalid && m_axi_arready;
 
     if (noc_samples >= 2 && noc_out !== noc_previous[1])
       fail($sformatf("noc_out %h differs from noc_in two cycles before, %h", noc_out, noc_previous[1]));
@@ -325,6 +344,17 @@ module krh_tb;
   // CONTROL DOMAIN PORT CHECKS
   always @(ctl_sample) begin
     ctl_history = {ctl_history[3:0], !ctl_rst_n};
+    // A CTRL write is taken at the coming edge, and the core sees the new
+    // ENABLE in the clk cycle after it. Only a burst decided before that edge
+    // may still appear in that cycle.
+    if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready && s_axil_awaddr == CTRL && s_axil_wstrb[0]) begin
+      if (s_axil_wdata[0]) begin
+        enable_off = 0;
+      end else if (!enable_off) begin
+        enable_off = 1;
+        enable_off_cycle = cycle + 1;
+      end
+    end
     if (monitors_on && (ctl_history[2] || ctl_history[3])) begin
       if (s_axil_awready) fail($sformatf("s_axil_awready high while the control port is closed by reset (reset history %b)", ctl_history));
       if (s_axil_wready) fail($sformatf("s_axil_wready high while the control port is closed by reset (reset history %b)", ctl_history));
@@ -857,8 +887,12 @@ module krh_tb;
     total = case_match_count[0];
 
     // a full queue takes exactly 128 matches
+    fill_watch = 1;
     send(0, 0, 130);
     wait_cycles(400);
+    fill_watch = 0;
+    if (fill_low_cycles != 2)
+      fail($sformatf("match_in_ready low in %0d cycles while a stopped head filled its registers, not 2", fill_low_cycles));
     if (u_source.accepted != 128) fail($sformatf("queue took %0d matches with ENABLE 0, not 128", u_source.accepted));
     if (match_in_ready) fail("match_in_ready high with 128 matches queued");
     read_status(status);
@@ -995,6 +1029,29 @@ module krh_tb;
     end
     $display("racing window accesses: %0d accepted, %0d refused", okay_count, refused_count);
     check_weight_word(0, "after the racing accesses");
+
+    // ENABLE falling in tile loads
+    // Each rise of ENABLE invalidates the tags, so every trial starts a load.
+    // The write that clears ENABLE lands at a different point of it each time.
+    send(1, 16, 64);
+    for (int trial = 0; trial < 24; trial++) begin
+      longint start;
+      u_slave.arready_percent = (trial % 3 == 0) ? 100 : 50 + 10 * (trial % 4);
+      u_slave.rvalid_percent = (trial % 2 == 0) ? 100 : 70;
+      reg_write(CTRL, 32'd1);
+      start = cycle;
+      while (!m_axi_arvalid) begin
+        @(core_drive);
+        if (cycle - start > 4000) abandon("no tile load after ENABLE rose");
+      end
+      wait_cycles(trial * 2 + trial / 12);
+      reg_write(CTRL, 32'd0);
+      wait_stopped("after ENABLE fell in a tile load");
+    end
+    u_slave.arready_percent = 100;
+    u_slave.rvalid_percent = 100;
+    reg_write(CTRL, 32'd1);
+    wait_drained(80 * 800 + 20000, "after the stops in tile loads");
   endtask
 
   // CORE RESET
