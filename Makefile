@@ -149,3 +149,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/power.mk

@@ -787,6 +787,15 @@ module krh_tb;
     expect_register(CTRL, 32'h1, 32'h1, "after idle");
     send(0, 8, 8);
     wait_drained(20000, "after idle");
+
+    // A match offered in each cycle around the closing of the head's clock
+    // gate, which follows the last result by a few cycles. An accepted match
+    // must never be lost as the gate closes.
+    for (int gap = 0; gap < 40; gap++) begin
+      send(0, 16 + gap, 1);
+      wait_drained(4000, "closing sweep");
+      wait_cycles(gap);
+    end
   endtask
 
   // BURSTS
