@@ -2,7 +2,7 @@ r05: power runs on the placed netlist
 =====================================
 
 Run: ``make power`` on the placed database of run r03 (commit 0980f36 for
-the layout; flow/power.mk of commit @POWERCOMMIT@). The bench's three power
+the layout; flow/power.mk of commit a585ff4). The bench's three power
 runs ran on the placed netlist in Verilator with the kit's cell models (a
 run-time copy whose flop updates without a race), and OpenROAD read the
 activity over a 4,000 ns window in the middle of each run, at the typical
