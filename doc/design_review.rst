@@ -26,7 +26,7 @@ that carries this table.
      - A 16 x 24-bit capture register per group, loaded on the layer's last
        cycle, and the frame slot table of the specification.
      - ``test=full_rate`` (bit-exact results and ``FIGURE cycles_per_match``)
-     - @R1@
+     - passes
    * - R2
      - A burst of matches holds the queue's single port, so the head's read
        slips and frames start late.
@@ -34,7 +34,7 @@ that carries this table.
      - Two fixed read slots per frame, ``match_in_ready`` low for a transfer
        that would meet them, from a flop set a cycle ahead.
      - ``test=bursts``
-     - @R2@
+     - passes
    * - R3
      - Tags hold only coordinates, so a new image pair hits the old pair's
        tiles at equal coordinates.
@@ -42,7 +42,7 @@ that carries this table.
      - Two register sets, a set bit in every match and tag, copies taken at
        the queue head, invalidation on a set change.
      - ``test=pair_switch``
-     - @R3@
+     - passes
    * - R4
      - Back-pressure as a match finishes lets a later result overwrite an
        earlier one.
@@ -50,7 +50,7 @@ that carries this table.
      - An output FIFO (six entries, see the specification); a frame takes a match only while free
        entries outnumber matches in flight.
      - ``test=backpressure``
-     - @R4@
+     - passes
    * - R5
      - A stop leaves matches half computed, which then finish with new
        weights.
@@ -58,7 +58,7 @@ that carries this table.
      - Stopping drains the pipeline; STOPPED, the weight window and the bias
        copy act only when drained.
      - ``test=stop_restart``
-     - @R5@
+     - passes
    * - R6
      - Closed clock gates keep a synchronous reset away from their flops.
      - serious
@@ -66,7 +66,7 @@ that carries this table.
        synchronizer, enable flop and one gated edge.
      - ``test=core_reset``, ``test=idle`` followed by a reset,
        ``test=both_resets``
-     - @R6@
+     - passes
    * - R7
      - An asynchronously asserted reset lets a port take a transfer that is
        then lost unseen.
@@ -75,7 +75,7 @@ that carries this table.
        synchronized reset.
      - ``test=core_reset``, ``test=ctl_reset`` (transfers on the first and
        last edges of each reset)
-     - @R7@
+     - passes
    * - R8
      - A reset of one domain corrupts the command crossing: a phantom window
        write, or a read that never answers.
@@ -83,54 +83,54 @@ that carries this table.
      - One-cycle strobes with an idle cycle, edge detection that follows the
        strobe in reset, SLVERR for an access cut off by a core reset.
      - ``test=core_reset``, ``test=ctl_reset``
-     - @R8@
+     - passes
    * - R9
      - A control reset clears the addresses under a tile load in progress.
      - serious
      - The core copies the active set at the queue head and loads use the
        copy only.
      - ``test=ctl_reset``
-     - @R9@
+     - passes
    * - R10
      - The west of the core is overloaded while the east is nearly empty.
      - serious
      - Correlator and tile gather in a south band under the read pins,
        north band above the SRAM row.
      - region densities at placement (runs/)
-     - @R10@
+     - run r03: west part 51.2%, south band 27.6%
    * - R11
      - The pass-through's clock load sits inside the idle power budget.
      - serious
      - Compact pass-through banks on short leaves, a head-level gate, power
        runs on the first placed netlist.
      - power runs at placement (runs/)
-     - @R11@
+     - run r05: idle 8.6% met, quarter rate 42.7% missed, open
    * - R12
      - The two clock trees have no skew budget.
      - minor
      - Core tree first, control root padded to match within 20 ps.
      - clock tree run (not yet built)
-     - @R12@
+     - open: the clock trees are not built yet
    * - R13
      - The usable period was overstated.
      - minor
      - Stages sized for 700 ps of logic.
      - placed timing at SS (runs/)
-     - @R13@
+     - run r03: WNS -0.85 ps
    * - R14
      - The sizing rule rested on a wrong premise and left out hold buffers.
      - minor
      - ``LANES`` set at trial synthesis; hold buffers carried in the layout
        budget.
      - trial synthesis count (runs/)
-     - @R14@
+     - run r01: 72,635 cells, LANES = 32
    * - C1
      - A rewritten set used again hits tiles of the old image pair, since
        the set at the head did not change.
      - serious
      - ``COMMIT`` per set invalidates its tags and copy before it answers.
      - ``test=pair_switch`` (pair P, rewrite, commit, pair Q)
-     - @C1@
+     - passes
    * - C2
      - The look-ahead loads tiles for the other set before its addresses are
        copied, and tags them with that set.
@@ -138,7 +138,7 @@ that carries this table.
      - The look-ahead stops at the first match of the other set until that
        set is copied at the head.
      - ``test=pair_switch`` (both sets queued)
-     - @C2@
+     - passes
    * - C3
      - Skew between the two clock ports is unbounded and neither level's
        sign-off sees it.
@@ -146,7 +146,7 @@ that carries this table.
      - A 20 ps bound in the integration notes, added to the uncertainty
        between the clocks in the constraints.
      - the constraints (``flow/krh.sdc``) and ``signoff --early``
-     - @C3@
+     - constraints add 20 ps; signoff --early passes sdc
    * - C4
      - A control reset leaves queued matches whose set the host may not
        rewrite.
@@ -154,7 +154,7 @@ that carries this table.
      - Sets may be rewritten while stopped with ``ENABLE`` low; a rising
        ``ENABLE`` invalidates copies and tags.
      - ``test=ctl_reset``
-     - @C4@
+     - passes
    * - C5
      - A window access is accepted as stopped and acts after the head has
        started.
@@ -162,11 +162,42 @@ that carries this table.
      - The core accepts or refuses each access when its strobe arrives and
        stays stopped until it ends.
      - ``test=stop_restart`` (access racing a restart)
-     - @C5@
+     - passes
    * - C6
      - A match that arrives as the head-level gate closes is accepted and
        lost.
      - serious
      - The input register and the queue write are on the free-running clock.
-     - ``test=idle``, ``test=quarter_rate`` (matches after idle stretches)
-     - @C6@
+     - ``test=idle`` (a match offered at each of 40 cycles after the
+       previous result leaves, across the gate's closing)
+     - passes
+
+Changes to the plan since the review
+------------------------------------
+
+Three changes to the reviewed plan came from writing the RTL. They have not
+had a review of their own by reviewers outside the work. Each is covered by
+the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - covered by
+   * - Layer 2 runs two frames after layer 1 and layer 3 one frame later,
+       not one frame each.
+     - Layer 2 reads weight words 0 to 15 at the start of the word sequence
+       and needs all 16 layer-1 results, which the requantizer gives only
+       after word 24.
+     - ``test=full_rate`` (bit-exact at 28.00 cycles per match)
+   * - The output FIFO holds six entries, not four.
+     - A result enters the FIFO 134 cycles after its take, so five matches
+       are in flight at full rate, and the rule of finding R4 would never let
+       a frame start with four entries.
+     - ``test=backpressure``, ``test=full_rate``
+   * - Tags hold no register set.
+     - Every tag is cleared when a set is copied, and only the active set's
+       tiles are loaded, so a valid tag always belongs to the active set.
+     - ``test=pair_switch``
