@@ -47,3 +47,33 @@ record gives the tool's own lines.
      - not run
      - 20,076 um2, 55% of the core
      - r03_placement.rst
+   * - r04
+     - 6997b8e
+     - bench and mutants on RTL
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 runs; mutants 26 of 30 and 14 of 20
+     - r04_bench_mutants.rst
+   * - r05
+     - a585ff4
+     - power runs on the placed netlist
+     -
+     -
+     -
+     -
+     -
+     - idle 8.6%, quarter rate 42.7%, gated 98.6%
+     - r05_power.rst
+   * - r06
+     - d9b26f2
+     - the flow's own checks on broken inputs
+     -
+     -
+     -
+     -
+     -
+     - each check failed once
+     - r06_ci_checks.rst
