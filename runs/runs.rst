@@ -77,3 +77,13 @@ record gives the tool's own lines.
      -
      - each check failed once
      - r06_ci_checks.rst
+   * - r07
+     - 61ce805
+     - CI on a clean clone, empty HOME
+     -
+     -
+     -
+     -
+     -
+     - all four parts pass in 26.5 minutes
+     - r07_ci.rst

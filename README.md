@@ -20,8 +20,8 @@ run are the next work.
 | core clock 937.5 ps at SS with OCV, setup | placed WNS -0.85 ps, ideal clocks, before the tree | r03, d9b26f2 (same at 0980f36) |
 | trial target: placed WNS no worse than about -47 ps | met | r03, d9b26f2 (same at 0980f36) |
 | hold at SS and FF | not judged yet (no clock tree) | |
-| one match every 28 cycles with tiles resident | 28.00 cycles per match | bench `test=full_rate`, 0980f36 |
-| results bit-exact against the model | 12 of 12 bench runs pass | bench, 0980f36 |
+| one match every 28 cycles with tiles resident | 28.00 cycles per match | bench `test=full_rate`, a585ff4 |
+| results bit-exact against the model | 12 of 12 bench runs pass | bench, a585ff4 |
 | about 50,000 cells | 70,294 cells at synthesis (72,635 at the first) | r02, 00c033b |
 | scan chains of at most 400 flops, one domain each | 24 chains, 320 to 352 flops | r03, d9b26f2 |
 | starting utilization 54%, aspect about 1.6 | 54%, 247.5 x 155.5 um die (1.59) | r03, d9b26f2 |
@@ -31,7 +31,7 @@ run are the next work.
 | at least 90% of the head's own flops gated | 98.6% (met) | r05, a585ff4 |
 | static IR drop within 2% per rail | not run | |
 | signal routing on M1 to M7 | set in the flow; not routed yet | |
-| sign-off (`signoff run signoff/krh.toml`) | not run as a whole; `--early` passes on the placed database | CI |
+| sign-off (`signoff run signoff/krh.toml`) | not run as a whole; `--early` gives PARTIAL with lock, placement, exceptions, constrained and sdc passing on the placed database | r07, 61ce805 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -54,7 +54,8 @@ Open:
 - Clock trees, routing, GDS, hand-off views and a whole sign-off run.
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
   logic, run r04); ten survivors change nothing a black-box bench can see.
-- Coverage is not yet measured.
+- Coverage (`signoff run --only coverage` at commit 322deb1) is 99.9% of
+  lines and 99.8% of branches; it joins CI at RTL freeze.
 - See signoff/pending for each open sign-off item with its figure.
 
 ## Layout of the repository
@@ -90,4 +91,7 @@ copied into the repository.
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
 `build/` holds every result. Each stage reruns when the content of its
-inputs changes.
+inputs changes. On a clean clone with an empty HOME, `.ci/run` took 26.5
+minutes on 8 threads (run r07): 17 minutes for the bench and its mutants,
+the rest for synthesis and the flow through global placement. That is above
+the 20-minute aim.
