@@ -11,7 +11,7 @@ plain PATH, on 8 threads. It passed in 26 minutes 29 seconds.
      - result
      - time
    * - ``signoff run --only lock,design,bench,mutants``
-     - lock N/A (no locked folder beside the clone), design 14 of 14, bench
+     - lock N/A in the clone, design 14 of 14, bench
        16 of 16, mutants 2 of 2 items (26 of 30, 14 of 20)
      - 402 s bench, 625 s mutants
    * - synthesis, floorplan, power grid, scan, global placement, stitching,
@@ -25,5 +25,5 @@ plain PATH, on 8 threads. It passed in 26 minutes 29 seconds.
      - ``check_floorplan: all targets met``
      - under a minute
 
-The lock check runs only where the locked folder stands beside the
-checkout. In the working area it passed (runs r04 and the early runs).
+The lock check was not applicable in the clone. In the working area it
+passed (runs r04 and the early runs).
