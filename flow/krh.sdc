@@ -56,7 +56,11 @@ if {$krh_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driving cell, which the views would
+# otherwise count into every arc from the clock port.
+if {![info exists ::krh_no_driving_cell] || !$::krh_no_driving_cell} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_inputs]
 set_load 5.0 [all_outputs]
 
