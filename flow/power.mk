@@ -1,13 +1,14 @@
 # POWER RUNS
-# The bench runs on the placed netlist and its switching activity gives the
-# power of three runs at the typical corner. The target fails when a limit
-# of the specification is missed, and the report stays for reading.
+# The bench runs on the netlist of POWER_INPUT_DB and its switching activity
+# gives the power of three runs at the typical corner. The target fails when
+# a limit of the specification is missed, and the report stays for reading.
 .PHONY: power power-sim
 
-POWER_DIR := build/power
+POWER_INPUT_DB ?= $(BUILD)/6_final.odb
+POWER_DIR ?= build/power
 POWER_RUNS := full_rate quarter_rate idle
 POWER_WINDOW_NS ?= 4000
-POWER_SIM_JOBS ?= 8
+POWER_SIM_JOBS ?= $(NUM_THREADS)
 POWER_LIBS := $(call corner_libs,TT) $(MACRO_LIBS)
 POWER_SCOPE := krh_power_top/u_bench/dut
 POWER_CELL_MODELS := $(POWER_DIR)/cells/asap7_rvt.v $(POWER_DIR)/cells/asap7_lvt.v
@@ -29,12 +30,12 @@ $(POWER_DIR)/.folder:
 	@mkdir -p $(POWER_DIR)/runs $(LOGS) $(REPORTS) $(STAMPS)
 	@touch $@
 
-# PLACED NETLIST
-$(STAMPS)/power_netlist.hash: $(BUILD)/5_place.odb FORCE | $(POWER_DIR)/.folder
-	@$(STAMP) $@ $(BUILD)/5_place.odb flow/power/write_netlist.tcl
+# NETLIST
+$(STAMPS)/power_netlist.hash: $(POWER_INPUT_DB) FORCE | $(POWER_DIR)/.folder
+	@$(STAMP) $@ $(POWER_INPUT_DB) flow/power/write_netlist.tcl
 
-$(POWER_DIR)/krh_placed.v: $(STAMPS)/power_netlist.hash
-	POWER_DB=$(BUILD)/5_place.odb POWER_NETLIST=$@ $(RUN_OPENROAD) flow/power/write_netlist.tcl > $(LOGS)/power_netlist.log 2>&1 \
+$(POWER_DIR)/krh_power.v: $(STAMPS)/power_netlist.hash
+	POWER_DB=$(POWER_INPUT_DB) POWER_NETLIST=$@ $(RUN_OPENROAD) flow/power/write_netlist.tcl > $(LOGS)/power_netlist.log 2>&1 \
 	  || { tail -20 $(LOGS)/power_netlist.log; exit 1; }
 
 # CELL MODELS
@@ -43,9 +44,9 @@ $(POWER_CELL_MODELS) &: flow/power/cell_models.py | $(POWER_DIR)/.folder
 	$(PYTHON_EXE) flow/power/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(POWER_DIR)/cells
 
 # GATE-LEVEL BENCH
-POWER_SIM_SOURCES = flow/power/krh_power_top.sv $(POWER_BENCH_FILES) $(POWER_DIR)/krh_placed.v $(POWER_MODELS) $(POWER_CELL_MODELS)
+POWER_SIM_SOURCES = flow/power/krh_power_top.sv $(POWER_BENCH_FILES) $(POWER_DIR)/krh_power.v $(POWER_MODELS) $(POWER_CELL_MODELS)
 
-$(STAMPS)/power_sim.hash: $(POWER_DIR)/krh_placed.v $(POWER_CELL_MODELS) FORCE
+$(STAMPS)/power_sim.hash: $(POWER_DIR)/krh_power.v $(POWER_CELL_MODELS) FORCE
 	@test -n "$(POWER_BENCH_FILES)" -a -n "$(POWER_MODELS)" || { echo "power: no bench or model files from $(DESIGN_JSON)"; exit 1; }
 	@$(STAMP) $@ --set "TIMESCALE=$(POWER_TIMESCALE)" $(POWER_SIM_SOURCES)
 
@@ -64,7 +65,7 @@ $(POWER_DIR)/runs/%.window: $(POWER_DIR)/sim/krh_power_sim flow/power/activity_r
 	  --period-ns $(POWER_PERIOD_NS) --window-ns $(POWER_WINDOW_NS) +test=$*
 
 # POWER
-$(REPORTS)/power_runs.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/runs/$(run).window) flow/power_runs.tcl $(BUILD)/5_place.odb $(SDC_FILE)
-	POWER_DB=$(BUILD)/5_place.odb POWER_LIBS="$(POWER_LIBS)" POWER_RUN_DIR=$(POWER_DIR)/runs POWER_RUNS="$(POWER_RUNS)" \
-	  POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ $(RUN_OPENROAD) flow/power_runs.tcl > $(LOGS)/power_runs.log 2>&1 \
+$(REPORTS)/power_runs.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/runs/$(run).window) flow/power_runs.tcl flow/power/clock_gating.tcl $(POWER_INPUT_DB) $(SDC_FILE)
+	POWER_DB=$(POWER_INPUT_DB) POWER_LIBS="$(POWER_LIBS)" POWER_RUN_DIR=$(POWER_DIR)/runs POWER_RUNS="$(POWER_RUNS)" \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_SPEF=$(POWER_DIR)/krh_power.spef POWER_REPORT=$@ $(RUN_OPENROAD) flow/power_runs.tcl > $(LOGS)/power_runs.log 2>&1 \
 	  || { tail -20 $(LOGS)/power_runs.log; exit 1; }

@@ -11,20 +11,64 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(SDC_FILE)
 
 # PARASITICS
-# Same wire estimate as the placement step. No tree exists yet, so each
-# clock port or gate drives its flops over one Steiner-tree net. The clocks
-# are propagated for the estimate alone, because it gives ideal clock nets
-# no wire. They are ideal again for power, so that clock pins see a sharp
-# edge, as under a tree, and not the slew of one cell driving 700 loads.
+# A routed database is extracted. Before routing, wires are estimated as in
+# the placement step.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# The tree is taken as built when every clock port drives buffers or
+# inverters alone.
+set tree_built 1
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} {
+      error "power_runs: clock port [get_full_name $port] has no net"
+    }
+    foreach load [$net getITerms] {
+      if {![regexp {^(BUF|INV|CKINV)} [[[$load getInst] getMaster] getName]]} {
+        set tree_built 0
+      }
+    }
+  }
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(POWER_SPEF)
+  read_spef $::env(POWER_SPEF)
+  set parasitics "extracted parasitics"
+} else {
+  set parasitics "placement parasitics"
+}
+
+# Without a tree each clock port or gate drives its flops over one
+# Steiner-tree net. The clocks are then propagated for the estimate alone,
+# because it gives ideal clock nets no wire. They are ideal again for power,
+# so that clock pins see a sharp edge, as under a tree, and not the slew of
+# one cell driving 700 loads.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-unset_propagated_clock [all_clocks]
+if {!$routed} {
+  estimate_parasitics -placement
+}
+if {$tree_built} {
+  set clocks "with the clock tree"
+} else {
+  unset_propagated_clock [all_clocks]
+  set clocks "before the clock tree is built"
+}
 
 array set scene_keys {}
 set scene [sta::parse_scene scene_keys]
-set block [ord::get_db_block]
 
 proc milliwatts {watts} {
   return [format %.3f [expr {$watts * 1e3}]]
@@ -47,86 +91,7 @@ proc cell_group {master} {
 }
 
 # CLOCK GATING
-# A flop counts as gated when its clock pin reaches a clock gate output,
-# looking through buffers and inverters. The pass-through pipeline and the
-# reset synchronizers are not the head's own flops and are left out.
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return "port [$bterm getName]"
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return undriven
-    }
-    set master [[$driver getInst] getMaster]
-    if {[regexp {^ICG} [$master getName]]} {
-      return gate
-    }
-    if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
-      return "cell [$master getName]"
-    }
-    set net "NULL"
-    foreach input [[$driver getInst] getITerms] {
-      if {[$input isInputSignal]} {
-        set net [$input getNet]
-      }
-    }
-  }
-  return undriven
-}
-
-set flop_count 0
-set flop_gated 0
-set own_count 0
-set own_gated 0
-array set left_out {pass_through 0 synchronizer 0}
-array set ungated_sources {}
-foreach cell [all_registers -edge_triggered] {
-  set name [get_full_name $cell]
-  set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    error "power_runs: register $name has no clock pin"
-  }
-  set source [clock_source $clock_pin]
-  set gated [expr {$source eq "gate"}]
-  incr flop_count
-  incr flop_gated $gated
-  if {[string match u_noc.* $name]} {
-    incr left_out(pass_through)
-    set flop_class($inst) pass_through
-    continue
-  }
-  if {[string match u_core_reset.* $name] || [string match u_ctl_reset.* $name]} {
-    incr left_out(synchronizer)
-    set flop_class($inst) synchronizer
-    continue
-  }
-  incr own_count
-  incr own_gated $gated
-  set flop_class($inst) [expr {$gated ? "own_gated" : "own_ungated"}]
-  if {!$gated} {
-    regsub {\.[^.]*$} $name {} unit
-    if {[regexp {^_} $name]} {
-      set unit "(unnamed)"
-    }
-    set key "$unit, $source"
-    if {![info exists ungated_sources($key)]} {
-      set ungated_sources($key) 0
-    }
-    incr ungated_sources($key)
-  }
-}
-if {$own_count == 0} {
-  error "power_runs: no flops found"
-}
+source [file join [file dirname [info script]] power clock_gating.tcl]
 
 # CLOCK ROOT NETS
 # Nets driven by a port have no driving cell, so report_power leaves them
@@ -252,12 +217,12 @@ foreach run $runs {
 # REPORT
 set reference $result([lindex $runs 0],cells)
 set stream [open $report_file w]
-puts $stream "Power runs on the placed netlist"
+puts $stream "Power runs on [file tail $::env(POWER_DB)]"
 puts $stream ""
-puts $stream "Typical corner at $voltage V with placement parasitics, before the clock tree is built."
-puts $stream "Activity from the gate-level bench on the placed netlist, over a window in the"
-puts $stream "middle of each run. Standard-cell power is everything but the SRAM macros, with the"
-puts $stream "clock root nets added."
+puts $stream "Typical corner at $voltage V with $parasitics, $clocks."
+puts $stream "Activity from the gate-level bench on the netlist of this database, over a window"
+puts $stream "in the middle of each run. Standard-cell power is everything but the SRAM macros,"
+puts $stream "with the clock root nets added."
 puts $stream ""
 puts $stream [format "%-14s %-13s %10s %16s %10s %8s" run "window ns" "total mW" "standard-cell mW" "macro mW" ratio]
 foreach run $runs {
@@ -280,9 +245,14 @@ foreach run $runs {
     [milliwatts $result($run,sequential)] [milliwatts $result($run,combinational)]]
 }
 puts $stream ""
-puts $stream "The clock network is the clock gates with their gated nets, plus the clock root"
-puts $stream "nets from the ports at C x [format %.2f [expr {$voltage * $voltage}]] V^2 / period. Each net is one Steiner tree"
-puts $stream "with no buffers:"
+if {$tree_built} {
+  puts $stream "The clock network is the clock tree and the clock gates with their nets, plus"
+  puts $stream "the clock root nets from the ports at C x [format %.2f [expr {$voltage * $voltage}]] V^2 / period:"
+} else {
+  puts $stream "The clock network is the clock gates with their gated nets, plus the clock root"
+  puts $stream "nets from the ports at C x [format %.2f [expr {$voltage * $voltage}]] V^2 / period. Each net is one Steiner tree"
+  puts $stream "with no buffers:"
+}
 foreach line $root_lines {
   puts $stream $line
 }
