@@ -19,15 +19,16 @@ export DESIGN_TOP FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES
 export SLOW_LIBS FAST_LIBS DFF_LIB DONT_USE_CELLS NUM_THREADS SDC_FILE
 export LANES SCAN_CHAINS CLOCK_PERIOD_PS ABC_DELAY_PS ABC_SCRIPT TIEHI_CELL TIELO_CELL ABC_DRIVER_CELL ABC_LOAD_FF
 export CORE_SIZE CORE_UTILIZATION CORE_ASPECT PLACE_SITE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export PRIMARY_TAG MIN_CLOCK_LAYER GRT_ADJUSTMENT
 export BUILD_DIR = $(BUILD)
 export LOG_DIR = $(LOGS)
 export REPORTS_DIR = $(REPORTS)
 export OBJECTS_DIR = $(OBJECTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan global-place stitch place picture ci ci-function ci-flow ci-early ci-floorplan checks sdc-checks clean FORCE
+.PHONY: all synth floorplan pdn scan global-place stitch place cts grt route picture picture-final signoff signoff-run ci ci-function ci-flow ci-early ci-floorplan checks sdc-checks clean FORCE
 
-all: place
+all: signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -36,6 +37,9 @@ scan: $(BUILD)/3_scan.odb
 global-place: $(BUILD)/4_gpl.odb
 stitch: $(BUILD)/4_stitched.odb
 place: $(BUILD)/5_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/5_route.odb
 checks: $(REPORTS)/flow_checks.txt
 sdc-checks: $(REPORTS)/sdc_checks.txt
 ci-flow: $(REPORTS)/flow_checks.txt
@@ -123,11 +127,60 @@ $(STAMPS)/place.hash: $(BUILD)/4_stitched.odb FORCE
 $(BUILD)/5_place.odb: $(STAMPS)/place.hash
 	PLACE_STEP=detail $(RUN_OPENROAD) flow/place.tcl > $(LOGS)/5_place.log 2>&1 || { tail -20 $(LOGS)/5_place.log; exit 1; }
 
+# CLOCK TREES
+$(STAMPS)/cts.hash: | $(STAMPS)/.folders
+$(STAMPS)/cts.hash: $(BUILD)/5_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_place.odb $(SDC_FILE) flow/cts.tcl
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
+	$(RUN_OPENROAD) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+
+# GLOBAL ROUTE
+$(STAMPS)/grt.hash: | $(STAMPS)/.folders
+$(STAMPS)/grt.hash: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ --set "GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)" $(BUILD)/5_cts.odb $(SDC_FILE) flow/corners.tcl flow/grt.tcl
+
+$(BUILD)/5_grt.odb: $(STAMPS)/grt.hash
+	$(RUN_OPENROAD) flow/grt.tcl > $(LOGS)/5_grt.log 2>&1 || { tail -20 $(LOGS)/5_grt.log; exit 1; }
+
+# DETAILED ROUTE
+$(STAMPS)/route.hash: | $(STAMPS)/.folders
+$(STAMPS)/route.hash: $(BUILD)/5_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_grt.odb flow/corners.tcl flow/route.tcl
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.hash
+	$(RUN_OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; exit 1; }
+
 # PICTURE OF THE PLACED DESIGN
 picture: $(REPORTS)/place.png
 
 $(REPORTS)/place.png: $(BUILD)/5_place.odb flow/picture.py
 	$(RUN_PYTHON) flow/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+picture-final: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(BUILD)/6_final.odb flow/picture.py
+	$(RUN_PYTHON) flow/picture.py $(BUILD)/6_final.odb $@ > $(LOGS)/picture_final.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks
+# on the same layout. Every part runs even when an earlier one fails, and the
+# target fails if any did. signoff's verdict is the last line of its log.
+SIGNOFF_OUT := build/signoff/krh
+SIGNOFF_PARTS := signoff-run picture-final own-checks scan-flush scan-flush-broken reset-sim reset-sim-broken power views
+
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part ran to its end"
+
+signoff-run: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	signoff run signoff/krh.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	  tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
 # CONTINUOUS INTEGRATION
 # The bench with its mutants, the flow through global placement with its
@@ -136,7 +189,7 @@ $(REPORTS)/place.png: $(BUILD)/5_place.odb flow/picture.py
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/krh.toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/function
+	signoff run signoff/krh.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/function
 
 ci-early: $(BUILD)/4_stitched.odb
 	signoff run signoff/krh.toml --early $(BUILD)/4_stitched.odb -j $(NUM_THREADS) --out build/signoff/early
@@ -151,3 +204,6 @@ clean:
 FORCE:
 
 include flow/power.mk
+include flow/checks.mk
+include flow/final.mk
+include flow/scan_flush/scan_flush.mk

@@ -8,8 +8,8 @@ from openroad import Design, Tech
 build = os.environ["BUILD_DIR"]
 reports = os.environ["REPORTS_DIR"]
 database = sys.argv[1] if len(sys.argv) > 1 else f"{build}/5_place.odb"
-picture = f"{reports}/place.png"
-full_size = f"{build}/place_full.png"
+picture = sys.argv[2] if len(sys.argv) > 2 else f"{reports}/place.png"
+full_size = f"{build}/picture_full.png"
 
 tech = Tech()
 design = Design(tech)
