@@ -243,8 +243,13 @@ Clocks, resets and modes
 rising edges. The constraints create both on their ports and time every path
 between them as one core period. There are no synchronizers between them.
 The core tree is built first, and the control tree's root is padded so that
-the insertion delays match within 20 ps at SS and at FF (review finding R12).
-The skew between the two ports is bounded by the integration notes.
+the mean arrivals at the registers match within 20 ps at SS and at FF (review
+finding R12). The SRAM clock pins are taken off the tree while it is built
+and then hang on the nearest leaf of the register tree, so they are not
+clocked ahead of the flops. The tree builder balances the gated branches
+coarsely, and buffers ahead of the early gates' clock pins bring their
+registers towards the late end of the tree. The skew between the two ports
+is bounded by the integration notes.
 
 A control-domain command reaches the core as a strobe one control cycle long,
 followed by at least one idle control cycle. The core detects its rising edge
@@ -358,7 +363,26 @@ netlist until the outline is fixed at RTL freeze.
   strapped on M5 at 2.7 um.
 
 The trial placement (run r03 in runs/) gives a die of 247.536 x 155.520 um.
-Its density by region is the measure of review finding R10:
+At RTL freeze this outline is fixed as a goal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 247.536
+     - 155.520
+     - 38,496.8
+   * - core
+     - 243.216
+     - 151.200
+     - 36,774.3
+
+The core sits 2.16 um inside the die on every side. The density of the trial
+placement by region is the measure of review finding R10:
 
 .. list-table::
    :header-rows: 1
@@ -394,3 +418,12 @@ planned 42,700. None of the allowed values of ``LANES`` comes near 50,000:
 16 lanes would leave about 62,000 cells and miss the throughput of 28 cycles
 per match, and 48 lanes would give about 83,000. ``LANES`` stays at 32. The
 counts by unit are in run r01.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. From then on an
+RTL change needs a reason from a report, a review finding or a failing test,
+and its commit message names that reason. Line and branch coverage (at least
+90% each) runs in CI from the same commit. The outline above is fixed with
+the RTL, and the sign-off configuration holds it as a goal on the die area.

@@ -2,10 +2,13 @@ include = "signoff/krh.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/krh"
+
 [files]
-synth = "build/krh/1_synth.v"
-odb = "build/krh/6_final.odb"
-gds = "build/krh/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +35,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "bursts start on 32-byte boundaries, so the low five address bits are zero (interface note, AXI4 read master)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is one to sixteen beats long, so the upper four length bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_rready"]
+reason = "the tile buffers always have room for the data that was asked for, so read data is always accepted (interface note, AXI4 read master)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,3 +118,8 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Outline fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 38497
