@@ -103,14 +103,17 @@ that carries this table.
      - serious
      - Compact pass-through banks on short leaves, a head-level gate, power
        runs on the first placed netlist.
-     - power runs at placement (runs/)
-     - run r05: idle 8.6% met, quarter rate 42.7% missed, open
+     - power runs at placement and on the final layout (runs/), the leaves
+       after the tree
+     - run r08: 38 leaves hold only pass-through flops (2 to 16 each); run
+       r05: idle 8.6% met, quarter rate 42.7% missed, open
    * - R12
      - The two clock trees have no skew budget.
      - minor
      - Core tree first, control root padded to match within 20 ps.
-     - clock tree run (not yet built)
-     - open: the clock trees are not built yet
+     - the mean arrivals after the tree (runs/)
+     - run r08: 9 pad buffers, the trees' mean arrivals differ by 0.2 ps at
+       SS and 10.5 ps at FF (placement estimate); met
    * - R13
      - The usable period was overstated.
      - minor

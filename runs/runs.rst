@@ -87,3 +87,13 @@ record gives the tool's own lines.
      -
      - all four parts pass in 26.5 minutes
      - r07_ci.rst
+   * - r08
+     - d07a94a
+     - clock trees and global routing
+     - -22.52 (after global routing repair)
+     - see record
+     - +1.42 ps
+     - none
+     - not run
+     - 20,949 um2, 57% of the core
+     - r08_clock_trees.rst
