@@ -97,3 +97,23 @@ record gives the tool's own lines.
      - not run
      - 20,949 um2, 57% of the core
      - r08_clock_trees.rst
+   * - r09
+     - ea4d098
+     - whole flow and sign-off from a clean checkout
+     - -23.5
+     - see record
+     - -11.0 ps at SS
+     - none
+     - 0 router violations; DRC and LVS pass
+     - 20,949 um2, 56.6% of the core
+     - r09_first_full_pass.rst
+   * - r10
+     - ea4d098
+     - CI on a clean clone, empty HOME, 4 threads
+     -
+     -
+     -
+     -
+     -
+     - all four parts pass in 42 minutes
+     - r10_ci.rst
