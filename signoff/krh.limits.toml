@@ -82,3 +82,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_match"
 max = 28
+
+# Outline fixed at RTL freeze: die 247.536 x 155.520 um
+[[goal]]
+figure = "die_area_um2"
+max = 38497

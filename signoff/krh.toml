@@ -118,8 +118,3 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
-
-# Outline fixed at RTL freeze (specification, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 38497
