@@ -167,19 +167,19 @@ $(REPORTS)/final.png: $(BUILD)/6_final.odb flow/picture.py
 # The whole sign-off run on the final layout, then the project's own checks
 # on the same layout. Every part runs even when an earlier one fails, and the
 # target fails if any did. signoff's verdict is the last line of its log.
+# The parts run side by side, three at a time, and the power simulation uses
+# four threads so that the whole stays within the machine.
 SIGNOFF_OUT := build/signoff/krh
-SIGNOFF_PARTS := signoff-run picture-final own-checks scan-flush scan-flush-broken reset-sim reset-sim-broken power views
+SIGNOFF_JOBS ?= 3
+SIGNOFF_PARTS := signoff-run picture-final own-checks own-checks-broken scan-flush scan-flush-broken reset-sim reset-sim-broken power views
 
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	@failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every part ran to its end"
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTS) \
+	  || { echo "signoff: a part failed, see the lines above"; exit 1; }
+	@echo "signoff: every part ran to its end"
 
 signoff-run: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run signoff/krh.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	signoff run signoff/krh.toml -j $(NUM_THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	  tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
 # CONTINUOUS INTEGRATION

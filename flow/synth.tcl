@@ -22,8 +22,20 @@ read_slang --keep-hierarchy --ignore-assertions --top $top -G LANES=$::env(LANES
 hierarchy -check -top $top
 setattr -unset init
 
+# REGISTER ARRAYS
+# Arrays become registers with their element names before the coarse pass,
+# since memory_share would merge them into wide words and the RTL comparison
+# pairs registers by name.
+yosys proc_clean
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # COARSE
-synth -top $top -booth -run :fine
+# State registers keep their RTL encoding for the same reason.
+synth -top $top -booth -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
