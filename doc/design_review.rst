@@ -6,8 +6,11 @@ working concrete cases through it. A second review of the plan added cases
 C1 to C6. Each row gives the failing case, its severity, the fix in the
 design, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=...``) and flow runs by their record in runs/.
-The status column says whether that run exists and passes at the commit
-that carries this table.
+
+The status is that of the commit that carries this table, with the run that
+shows it. The RTL and the bench have not changed since commit ea4d098. Its
+run r09 passed every bench run on the RTL and, from four start states, on
+the synthesized and the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ that carries this table.
      - A 16 x 24-bit capture register per group, loaded on the layer's last
        cycle, and the frame slot table of the specification.
      - ``test=full_rate`` (bit-exact results and ``FIGURE cycles_per_match``)
-     - passes
+     - passes (run r09), 28 cycles per match
    * - R2
      - A burst of matches holds the queue's single port, so the head's read
        slips and frames start late.
@@ -34,48 +37,49 @@ that carries this table.
      - Two fixed read slots per frame, ``match_in_ready`` low for a transfer
        that would meet them, from a flop set a cycle ahead.
      - ``test=bursts``
-     - passes
+     - passes (run r09)
    * - R3
      - Tags hold only coordinates, so a new image pair hits the old pair's
        tiles at equal coordinates.
      - serious
-     - Two register sets, a set bit in every match and tag, copies taken at
-       the queue head, invalidation on a set change.
+     - Two register sets, a set bit in every match, copies taken at the
+       queue head, and every tag cleared when a set is copied.
      - ``test=pair_switch``
-     - passes
+     - passes (run r09)
    * - R4
      - Back-pressure as a match finishes lets a later result overwrite an
        earlier one.
      - serious
-     - An output FIFO (six entries, see the specification); a frame takes a match only while free
+     - An output FIFO of six entries. A frame takes a match only while free
        entries outnumber matches in flight.
      - ``test=backpressure``
-     - passes
+     - passes (run r09)
    * - R5
      - A stop leaves matches half computed, which then finish with new
        weights.
      - serious
-     - Stopping drains the pipeline; STOPPED, the weight window and the bias
+     - Stopping drains the pipeline. STOPPED, the weight window and the bias
        copy act only when drained.
      - ``test=stop_restart``
-     - passes
+     - passes (run r09)
    * - R6
      - Closed clock gates keep a synchronous reset away from their flops.
      - serious
-     - Every gate-enable flop resets to open; the minimum reset length covers
+     - Every gate-enable flop resets to open. The minimum reset length covers
        synchronizer, enable flop and one gated edge.
      - ``test=core_reset``, ``test=idle`` followed by a reset,
        ``test=both_resets``
-     - passes
+     - passes (run r09), and the four-state reset simulation of the final
+       netlist passes (run r09)
    * - R7
      - An asynchronously asserted reset lets a port take a transfer that is
        then lost unseen.
      - serious
-     - Both reset edges through two-flop synchronizers; ports close from the
+     - Both reset edges pass two-flop synchronizers, and ports close from the
        synchronized reset.
      - ``test=core_reset``, ``test=ctl_reset`` (transfers on the first and
        last edges of each reset)
-     - passes
+     - passes (run r09)
    * - R8
      - A reset of one domain corrupts the command crossing: a phantom window
        write, or a read that never answers.
@@ -83,21 +87,22 @@ that carries this table.
      - One-cycle strobes with an idle cycle, edge detection that follows the
        strobe in reset, SLVERR for an access cut off by a core reset.
      - ``test=core_reset``, ``test=ctl_reset``
-     - passes
+     - passes (run r09)
    * - R9
      - A control reset clears the addresses under a tile load in progress.
      - serious
      - The core copies the active set at the queue head and loads use the
        copy only.
      - ``test=ctl_reset``
-     - passes
+     - passes (run r09)
    * - R10
      - The west of the core is overloaded while the east is nearly empty.
      - serious
      - Correlator and tile gather in a south band under the read pins,
        north band above the SRAM row.
      - region densities at placement (runs/)
-     - run r03: west part 51.2%, south band 27.6%
+     - open: at placement the west part holds 51.2% and the south band 27.6%,
+       since the correlator's flops are spread (runs r03 and r09)
    * - R11
      - The pass-through's clock load sits inside the idle power budget.
      - serious
@@ -105,35 +110,38 @@ that carries this table.
        runs on the first placed netlist.
      - power runs at placement and on the final layout (runs/), the leaves
        after the tree
-     - run r08: 38 leaves hold only pass-through flops (2 to 16 each); run
-       r05: idle 8.6% met, quarter rate 42.7% missed, open
+     - met: idle 11.1% of full rate on the final layout (run r09), 38 leaves
+       with only pass-through flops (run r08). Quarter rate misses its own
+       limit at 43.1% (run r09).
    * - R12
      - The two clock trees have no skew budget.
      - minor
      - Core tree first, control root padded to match within 20 ps.
      - the mean arrivals after the tree (runs/)
-     - run r08: 9 pad buffers, the trees' mean arrivals differ by 0.2 ps at
-       SS and 10.5 ps at FF (placement estimate); met
+     - not met on the routed layout: 0.2 ps at SS and 10.5 ps at FF at
+       placement (run r08), 61.3 ps at SS and 14.5 ps at FF on the routed
+       and extracted final database of run r09 (hand-off views)
    * - R13
      - The usable period was overstated.
      - minor
      - Stages sized for 700 ps of logic.
      - placed timing at SS (runs/)
-     - run r03: WNS -0.85 ps
+     - met at placement, -0.85 ps (run r03). Routed, setup misses by
+       23.5 ps on 12 SRAM write-data endpoints (run r09), open.
    * - R14
      - The sizing rule rested on a wrong premise and left out hold buffers.
      - minor
-     - ``LANES`` set at trial synthesis; hold buffers carried in the layout
-       budget.
+     - ``LANES`` set at trial synthesis, and hold buffers carried in the
+       layout budget.
      - trial synthesis count (runs/)
-     - run r01: 72,635 cells, LANES = 32
+     - done: 72,635 cells, ``LANES`` = 32 (run r01)
    * - C1
      - A rewritten set used again hits tiles of the old image pair, since
        the set at the head did not change.
      - serious
      - ``COMMIT`` per set invalidates its tags and copy before it answers.
      - ``test=pair_switch`` (pair P, rewrite, commit, pair Q)
-     - passes
+     - passes (run r09)
    * - C2
      - The look-ahead loads tiles for the other set before its addresses are
        copied, and tags them with that set.
@@ -141,7 +149,7 @@ that carries this table.
      - The look-ahead stops at the first match of the other set until that
        set is copied at the head.
      - ``test=pair_switch`` (both sets queued)
-     - passes
+     - passes (run r09)
    * - C3
      - Skew between the two clock ports is unbounded and neither level's
        sign-off sees it.
@@ -149,15 +157,16 @@ that carries this table.
      - A 20 ps bound in the integration notes, added to the uncertainty
        between the clocks in the constraints.
      - the constraints (``flow/krh.sdc``) and ``signoff --early``
-     - constraints add 20 ps; signoff --early passes sdc
+     - done: the constraints add 20 ps, and sign-off's constraint checks pass
+       (run r09). The bound at the ports is the chip's to check.
    * - C4
      - A control reset leaves queued matches whose set the host may not
        rewrite.
      - serious
-     - Sets may be rewritten while stopped with ``ENABLE`` low; a rising
+     - Sets may be rewritten while stopped with ``ENABLE`` low. A rising
        ``ENABLE`` invalidates copies and tags.
      - ``test=ctl_reset``
-     - passes
+     - passes (run r09)
    * - C5
      - A window access is accepted as stopped and acts after the head has
        started.
@@ -165,7 +174,7 @@ that carries this table.
      - The core accepts or refuses each access when its strobe arrives and
        stays stopped until it ends.
      - ``test=stop_restart`` (access racing a restart)
-     - passes
+     - passes (run r09)
    * - C6
      - A match that arrives as the head-level gate closes is accepted and
        lost.
@@ -173,7 +182,7 @@ that carries this table.
      - The input register and the queue write are on the free-running clock.
      - ``test=idle`` (a match offered at each of 40 cycles after the
        previous result leaves, across the gate's closing)
-     - passes
+     - passes (run r09)
 
 Changes to the plan since the review
 ------------------------------------
@@ -184,23 +193,27 @@ the bench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 28 38 22 12
 
    * - change
      - reason
      - covered by
+     - status
    * - Layer 2 runs two frames after layer 1 and layer 3 one frame later,
        not one frame each.
      - Layer 2 reads weight words 0 to 15 at the start of the word sequence
        and needs all 16 layer-1 results, which the requantizer gives only
        after word 24.
      - ``test=full_rate`` (bit-exact at 28.00 cycles per match)
+     - passes (run r09)
    * - The output FIFO holds six entries, not four.
      - A result enters the FIFO 134 cycles after its take, so five matches
        are in flight at full rate, and the rule of finding R4 would never let
        a frame start with four entries.
      - ``test=backpressure``, ``test=full_rate``
+     - passes (run r09)
    * - Tags hold no register set.
      - Every tag is cleared when a set is copied, and only the active set's
        tiles are loaded, so a valid tag always belongs to the active set.
      - ``test=pair_switch``
+     - passes (run r09)

@@ -296,13 +296,87 @@ every frame with tiles resident), quarter rate, and idle (clocks running, no
 matches), all with the NoC inputs constant. Idle must stay within 15% and
 quarter rate within 40% of the full-rate standard-cell power.
 
+Power runs
+~~~~~~~~~~
+
+``make power`` runs the bench's three runs on the netlist of the final
+layout and reads the activity over a 4,000 ns window in the middle of each
+run, at TT with extracted parasitics and the clock tree. Standard-cell power
+is everything but the SRAMs, with the two clock root nets from the ports
+added. The ratios use standard-cell power alone, since the SRAMs' Liberty
+views are typical only and give nearly constant power. SRAM power, and with
+it the total, is an estimate.
+
+.. list-table:: Power runs on the final layout (run r09)
+   :header-rows: 1
+
+   * - run
+     - total (mW, estimate)
+     - standard cells (mW)
+     - SRAMs (mW, estimate)
+     - standard cells against full rate
+     - limit
+   * - ``test=full_rate``
+     - 47.134
+     - 23.142
+     - 23.992
+     - 100%
+     -
+   * - ``test=quarter_rate``
+     - 33.967
+     - 9.978
+     - 23.988
+     - 43.1%
+     - at most 40%, missed
+   * - ``test=idle``
+     - 26.560
+     - 2.574
+     - 23.986
+     - 11.1%
+     - at most 15%, met
+
+The head's own flops behind clock gates are 7,714 of 7,824 (98.6%, limit at
+least 90%, run r09). The 110 ungated ones run on the free-running clocks in
+the weight store (36), the registers (19), the tile gather (18), the output
+and its FIFO (15), the sequencer (8) and a few other units. With the 580
+pass-through flops and the 4 synchronizer flops counted, 91.7% of all flops
+are gated.
+
+On the placed netlist, before the tree, the ratios were 8.6% for idle and
+42.7% for quarter rate (run r05). The tree and the hold buffers raised idle
+to 11.1%. Quarter rate stays above its limit because a match is in flight
+for five frames (134 cycles), so at one match every four frames the pipeline
+never empties, and the sequencer's run gate is open in half of every frame.
+
 Timing plan
 -----------
 
-At SS a scan flop takes 105 to 125 ps from clock to output and 20 to 40 ps of
-setup. With 28 ps of uncertainty and 5% derates on data and unshared clock,
-about 700 ps of logic and wire remain in the 937.5 ps core period, and every
-stage is sized for that (review finding R13).
+Every stage is sized for about 700 ps of logic and wire at SS (review finding
+R13). The table derives this from the 937.5 ps core period, with the flop
+figures of the kit's SS scan flop and the constraints' uncertainty and
+derates. About 100 ps of each register's clock path, the last buffer level
+and its gate, is not shared between launch and capture.
+
+.. list-table:: Period budget of a core register-to-register path at SS
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - core period
+     - 937.5
+   * - setup uncertainty
+     - -28
+   * - scan flop setup (20 to 40)
+     - -40
+   * - 10% of the unshared clock path (5% late on launch, 5% early on
+       capture)
+     - -10
+   * - scan flop clock to output (105 to 125), 5% late
+     - -131
+   * - left for logic and wires with their 5% late derate
+     - 728
+   * - logic and wires at nominal delay (728 / 1.05)
+     - 694
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +400,67 @@ stage is sized for that (review finding R13).
      - one core period, register to register, with the trees matched within
        20 ps and 20 ps of port skew in the uncertainty
 
+An SRAM read starts from the macro's clock pin, not from a flop. The SRAMs'
+typical clock-to-output is 218 ps, or 240 ps with the 10% derate, and the
+SRAMs' setup and hold are 50 ps each. The read path therefore has about
+600 ps for the hop into the operand register.
+
 Long paths are fixed in the RTL while that is cheap. The trial target is
 placed setup slack at SS in ``func``, with scan flops, clock gates, 5% OCV
 and uncertainty, no worse than about -47 ps (5% of the period). SLVT cells
-stay at or below 32% of all cells. The first placed netlist has none.
+stay at or below 32% of all cells. The first placed netlist has none, and
+neither has the final layout (run r09).
+
+Uncertainty and derates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+     - period timed (ps)
+   * - ``clk`` to ``clk``
+     - 28
+     - 8
+     - 937.5
+   * - ``ctl_clk`` to ``ctl_clk``
+     - 56
+     - 8
+     - 1875
+   * - ``ctl_clk`` to ``clk``
+     - 48 (28 and the 20 ps port skew)
+     - 28 (8 and the 20 ps port skew)
+     - 937.5
+   * - ``clk`` to ``ctl_clk``
+     - 76 (56 and the 20 ps port skew)
+     - 28 (8 and the 20 ps port skew)
+     - 937.5
+   * - both clocks in ``shift``
+     - 28, and 48 between the clocks
+     - 8, and 28 between the clocks
+     - 10,000
+
+Cells and nets are derated by 5% each way (0.95 early, 1.05 late). The SRAMs
+are derated by 10% each way, because their Liberty views are typical only.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is checked at SS, TT and FF with the uncertainties above. Repair after
+the tree and after global routing aims at 10 ps beyond them, on estimated
+wires, so that extraction can take up to 10 ps without a miss. Each SRAM
+input needs 50 ps of hold at every corner, against a clock that reaches the
+macro about as late as the registers, so the size budget carries about five
+hold buffers per SRAM input (review finding R14).
+
+On the routed layout (run r09) one path still misses: ``scan_in[23]`` into a
+control register, at -11.0 ps at SS, -6.4 ps at TT and -3.6 ps at FF. It
+crosses from the ``clk`` budget of the scan port into the ``ctl_clk`` chain,
+so it carries 28 ps of hold uncertainty. Repair after global routing left it
+inside its 10 ps margin on estimated wires, and the extracted wires took the
+rest.
 
 Floorplan
 ---------
@@ -344,17 +475,18 @@ netlist until the outline is fixed at RTL freeze.
   row across the east part of the core. From west to east: B tile 0, B tile 1
   and the A tile. Each tile's halves face each other (MY and R0) across a
   12 um channel that holds the tile's write logic.
-- A north band of rows (about 17 um) lies above the row and a south band
-  (about 50 um) below it. The north band holds the pass-through's first stage
-  and port buffers. The south band lies under the SRAMs' read pins and is
-  meant for the correlator and the tile gather.
+- A north band of rows lies above the row and a south band below it. The
+  north band holds the pass-through's first stage and port buffers. The south
+  band lies under the SRAMs' read pins and is meant for the correlator and the
+  tile gather.
 - The weight SRAM (33.25 x 46.8 um) sits west of the row beside the network
   engine, top-aligned with the row. The queue SRAM (16.72 x 21.6 um) sits
   near the west edge beside the match ports.
 - Pins: ``noc_in`` on the north edge and ``noc_out`` on the south edge, each
-  bit's output below its input, on M5 over the SRAM row; ``m_axi_*`` on the
-  east edge in the south band; the match streams, ``s_axil_*``, scan, clocks
-  and resets on the west edge, clocks and resets in its middle.
+  bit's output below its input, on M5 over the SRAM row. ``m_axi_*`` sit on
+  the east edge in the south band. The match streams, ``s_axil_*``, scan,
+  clocks and resets sit on the west edge, with the clocks and resets in its
+  middle.
 - Every macro has a 1.08 um halo and sits on the placement grid. Soft
   blockages of 8 um cover the mouths of the channels.
 - Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5
@@ -362,7 +494,30 @@ netlist until the outline is fixed at RTL freeze.
   21.6 um that carry the VDD and VSS pins on M9. SRAM supply pins on M4 are
   strapped on M5 at 2.7 um.
 
-The trial placement (run r03 in runs/) gives a die of 247.536 x 155.520 um.
+Outline
+~~~~~~~
+
+The outline is derived from the trial netlist as follows (floorplan of runs
+r03 and r09, which are identical):
+
+- Cells at scan-flop size take 9,511.4 um2 and the eight SRAMs 10,344.1 um2,
+  19,855.5 um2 in all.
+- At 54% the core needs 36,769 um2.
+- For a height of 0.625 times the width, the height is
+  sqrt(36,769 x 0.625) = 151.6 um. It is rounded to 70 rows of 2.16 um,
+  151.200 um, so that rows and M4 tracks fit exactly.
+- The width is 36,769 / 151.2 = 243.2 um, rounded to 563 sites and M5 tracks
+  of 0.432 um, 243.216 um.
+- The core of 36,774.3 um2 is filled to 54.0%. A margin of 2.16 um on every
+  side gives the die of 247.536 x 155.520 um (1.59 : 1).
+
+The tile row follows from the core. Six SRAMs of 16.72 um, three channels of
+12 um and two gaps of two halos between the pairs make 140.7 um on the site
+grid, from x = 103.6 to 244.3 um. The row is 84 um tall. Its lower edge is placed 16 um
+plus its height below the top of the core and rounded down to the 2.16 um
+grid of the macros, so the north band is 17.52 um and the south band takes
+the remaining 49.68 um.
+
 At RTL freeze this outline is fixed as a goal:
 
 .. list-table::
@@ -381,34 +536,46 @@ At RTL freeze this outline is fixed as a goal:
      - 151.200
      - 36,774.3
 
-The core sits 2.16 um inside the die on every side. The density of the trial
-placement by region is the measure of review finding R10:
+Densities by region
+~~~~~~~~~~~~~~~~~~~
+
+The density of each region at placement is the measure of review finding
+R10. A budget leaves room for what the layout adds after placement: the clock
+trees, the hold buffers on the SRAM inputs and timing repair. From placement
+to the routed layout of run r09 the cell area, fill and decap left out, grew
+from 9,731.9 um2 to 10,466.3 um2, by 7.5%.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - budget
-     - trial placement (r03)
+     - budget at placement
+     - placement (runs r03 and r09)
+     - with 7.5% growth
    * - north band
      - 30%
      - 6.7%
+     - 7.2%
    * - south band
      - 60%
      - 27.6%
+     - 29.7%
    * - west part
      - 65%
      - 51.2%
+     - 55.0%
    * - each tile channel
      - 60%
      - 33.1 to 48.3%
+     - 35.6 to 51.9%
    * - core
      - 54% at the floorplan
      - 39.3% of the rows (cells only)
+     - 42.5% of the rows after routing (run r09)
 
-The budgets leave room for the clock tree, hold buffers on the SRAM inputs
-(about five per input) and timing repair, which added 8 to 24% of cell area
-in comparable runs.
+Every region is within its budget. The south band holds only 27.6%, because
+the correlator's flops are spread rather than gathered under the SRAMs' read
+pins as planned, so review finding R10 stays open.
 
 Size
 ----
@@ -427,3 +594,8 @@ RTL change needs a reason from a report, a review finding or a failing test,
 and its commit message names that reason. Line and branch coverage (at least
 90% each) runs in CI from the same commit. The outline above is fixed with
 the RTL, and the sign-off configuration holds it as a goal on the die area.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No RTL file has changed since the freeze.

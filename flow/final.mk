@@ -40,10 +40,21 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 	@grep "^cut shapes" $(LOGS)/6_gds.log
 
 # HAND-OFF VIEWS
-views: $(addprefix $(VIEWS)/,krh.gds krh.lef krh.v krh_ss.spef krh_ff.spef krh_ss.lib krh_ff.lib krh.sdc)
+.PHONY: views-broken views-tables
+
+VIEW_FILES := krh.gds krh.lef krh.v krh.spef krh_ss.lib krh_ff.lib krh_func.sdc krh_shift.sdc
+
+# Files left from older view sets are removed, so the folder holds the
+# hand-off and nothing else.
+views: $(REPORTS)/views_readback.txt
+	@for file in $(VIEWS)/*; do \
+	  [ -f "$$file" ] || continue; \
+	  case " $(VIEW_FILES) " in *" $$(basename "$$file") "*) ;; *) echo "views: removing $$file"; rm -f "$$file";; esac; \
+	done
+	@cat $<
 
 $(VIEWS)/.folder:
-	@mkdir -p $(VIEWS) $(LOGS) $(OBJECTS)
+	@mkdir -p $(VIEWS) $(LOGS) $(OBJECTS) $(REPORTS)
 	@touch $@
 
 run_view = VIEW_STEP=$(1) VIEWS_DIR=$(VIEWS) FINAL_DB=$(BUILD)/6_final.odb $(2) \
@@ -73,33 +84,103 @@ $(VIEWS)/krh.v: $(BUILD)/6_final.v $(VIEW_COUNTS) | $(VIEWS)/.folder
 	  echo "views: krh.v has $$cells instances"
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners get the same
-# extraction.
-$(VIEWS)/krh_ss.spef: $(BUILD)/6_final.odb flow/views.tcl $(RCX_RULES) $(VIEW_COUNTS) | $(VIEWS)/.folder
+# Sign-off extracts every corner with the kit's single set of rules, so one
+# SPEF serves SS, TT and FF.
+$(VIEWS)/krh.spef: $(BUILD)/6_final.odb flow/views.tcl $(RCX_RULES) $(VIEW_COUNTS) | $(VIEWS)/.folder
 	$(call run_view,parasitics,VIEW_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES),views_parasitics)
 	@nets=$$(grep -c '^\*D_NET' $@); routed=$(call count_of,routed_nets); \
 	  test "$$nets" -ge "$$routed" -a "$$routed" -gt 0 || { echo "views: $@ has $$nets nets for $$routed routed nets"; rm -f $@; exit 1; }; \
-	  echo "views: krh_ss.spef has $$nets nets"
-
-$(VIEWS)/krh_ff.spef: $(VIEWS)/krh_ss.spef
-	cp $< $@
+	  echo "views: krh.spef has $$nets nets"
 
 # TIMING MODELS
 VIEW_LIBS_ss := $(SLOW_LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
 
-$(VIEWS)/krh_%.lib: $(VIEWS)/krh_%.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/views.tcl $(VIEW_COUNTS)
+$(VIEWS)/krh_%.lib: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/views.tcl $(VIEW_COUNTS)
 	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "views: no Liberty files for corner $*"; rm -f $@; exit 1; }
-	$(call run_view,timing,VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$< VIEW_LIB=$@ VIEW_LIBRARY=krh_$* SDC_FILE=$(SDC_FILE),views_timing_$*)
+	$(call run_view,timing,VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$< VIEW_LIB=$@ VIEW_LIBRARY=krh_$* \
+	  VIEW_ARRIVALS=$(OBJECTS)/view_arrivals_$*.txt SDC_FILE=$(SDC_FILE),views_timing_$*)
 	@pins=$$(grep -o '^ *pin("[^"]*")' $@ | sort -u | wc -l); ports=$$(( $(call count_of,signal_ports) + $(call count_of,supply_ports) )); \
 	  test "$$(grep -c '^ *cell *("$(DESIGN_TOP)")' $@)" -eq 1 -a "$$pins" -eq "$$ports" \
 	  || { echo "views: $@ has $$pins pins for $$ports ports, or no cell $(DESIGN_TOP)"; rm -f $@; exit 1; }; \
 	  echo "views: krh_$*.lib has $$pins pins"
 
 # CONSTRAINTS
-$(VIEWS)/krh.sdc: $(VIEWS)/krh_ss.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/views.tcl
-	$(call run_view,sdc,VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$< SDC_FILE=$(SDC_FILE),views_sdc)
+# One file per mode, from the same constraints with the mode switch set
+$(VIEWS)/krh_func.sdc $(VIEWS)/krh_shift.sdc: $(VIEWS)/krh_%.sdc: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/views.tcl
+	$(call run_view,sdc,VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$< VIEW_MODE=$* VIEW_SDC=$@ SDC_FILE=$(SDC_FILE),views_sdc_$*)
 	@for clock in clk ctl_clk; do \
-	  grep -q "create_clock -name $$clock " $@ || { echo "views: krh.sdc has no clock $$clock"; rm -f $@; exit 1; }; \
+	  grep -q "create_clock -name $$clock " $@ || { echo "views: $@ has no clock $$clock"; rm -f $@; exit 1; }; \
 	done; \
-	echo "views: krh.sdc has $$(wc -l < $@) lines"
+	echo "views: krh_$*.sdc has $$(wc -l < $@) lines"
+
+# READ-BACK
+# Every view is opened once more in a fresh session, as chip integration
+# reads it. A session that fails, warns, or ends without its summary line
+# fails the view. Every view is tried before the target fails.
+read_back = READBACK_CHECK=$(1) READBACK_FILE=$(2) VIEW_COUNTS=$(VIEW_COUNTS) $(3) \
+	  $(RUN_OPENROAD) flow/views_readback.tcl > $(LOGS)/$(4).log 2>&1 \
+	  && ! grep -E "WARNING|ERROR|Error" $(LOGS)/$(4).log \
+	  && grep "^readback: .* reads: " $(LOGS)/$(4).log >> $(5).part \
+	  || { failed="$$failed $(notdir $(2))"; tail -3 $(LOGS)/$(4).log; }
+
+read_back_gds = $(PYTHON_EXE) flow/views_gds.py $(1) --top $(DESIGN_TOP) --counts $(VIEW_COUNTS) --abstract $(MACRO_NAMES) \
+	  > $(LOGS)/$(2).log 2>&1 \
+	  && ! grep -iE "warning|error" $(LOGS)/$(2).log \
+	  && grep "^readback: .* reads: " $(LOGS)/$(2).log >> $(3).part \
+	  || { failed="$$failed $(notdir $(1))"; tail -3 $(LOGS)/$(2).log; }
+
+# Arguments: folder of the views, netlist for the parasitics and constraints,
+# summary file, prefix of the logs
+define read_back_views
+failed=""; rm -f $(3).part; \
+$(call read_back_gds,$(1)/krh.gds,$(4)_gds,$(3)); \
+$(call read_back,lef,$(1)/krh.lef,,$(4)_lef,$(3)); \
+$(call read_back,liberty,$(1)/krh_ss.lib,READBACK_LIBS="$(SLOW_LIBS)" READBACK_LIBRARY=krh_ss,$(4)_lib_ss,$(3)); \
+$(call read_back,liberty,$(1)/krh_ff.lib,READBACK_LIBS="$(FAST_LIBS)" READBACK_LIBRARY=krh_ff,$(4)_lib_ff,$(3)); \
+$(call read_back,netlist,$(1)/krh.v,READBACK_LIBS="$(SLOW_LIBS)",$(4)_netlist,$(3)); \
+$(call read_back,parasitics,$(1)/krh.spef,READBACK_LIBS="$(SLOW_LIBS)" READBACK_NETLIST=$(2),$(4)_spef,$(3)); \
+$(call read_back,constraints,$(1)/krh_func.sdc,READBACK_LIBS="$(SLOW_LIBS)" READBACK_NETLIST=$(2),$(4)_sdc_func,$(3)); \
+$(call read_back,constraints,$(1)/krh_shift.sdc,READBACK_LIBS="$(SLOW_LIBS)" READBACK_NETLIST=$(2),$(4)_sdc_shift,$(3)); \
+if [ -n "$$failed" ]; then echo "views: do not read back:$$failed"; rm -f $(3).part; exit 1; fi; \
+mv $(3).part $(3)
+endef
+
+$(REPORTS)/views_readback.txt: $(addprefix $(VIEWS)/,$(VIEW_FILES)) flow/views_readback.tcl flow/views_gds.py
+	@$(call read_back_views,$(VIEWS),$(VIEWS)/krh.v,$@,readback)
+
+# BROKEN VIEWS
+# Each copy carries one fault, and the read-back must refuse every one.
+BROKEN_VIEWS := $(BUILD)/views_broken
+
+views-broken: $(REPORTS)/views_readback.txt
+	@rm -rf $(BROKEN_VIEWS) && mkdir -p $(BROKEN_VIEWS)
+	head -c 1000000 $(VIEWS)/krh.gds > $(BROKEN_VIEWS)/krh.gds
+	awk '$$1 == "PIN" && $$2 == "match_in_valid" {skip = 1} !skip {print} $$1 == "END" && $$2 == "match_in_valid" {skip = 0}' \
+	  $(VIEWS)/krh.lef > $(BROKEN_VIEWS)/krh.lef
+	head -n $$(( $$(wc -l < $(VIEWS)/krh_ss.lib) / 2 )) $(VIEWS)/krh_ss.lib > $(BROKEN_VIEWS)/krh_ss.lib
+	sed 's/^  cell ("$(DESIGN_TOP)")/  cell ("$(DESIGN_TOP)_block")/' $(VIEWS)/krh_ff.lib > $(BROKEN_VIEWS)/krh_ff.lib
+	sed '0,/ SDFHx1_ASAP7_75t_R / s// SDFHx9_ASAP7_75t_R /' $(VIEWS)/krh.v > $(BROKEN_VIEWS)/krh.v
+	sed '0,/^\*1 / s/^\*1 .*/*1 no_such_net/' $(VIEWS)/krh.spef > $(BROKEN_VIEWS)/krh.spef
+	sed '0,/-reference_pin \[get_pins {/ s//-reference_pin [get_pins {no_such_register\//' $(VIEWS)/krh_func.sdc > $(BROKEN_VIEWS)/krh_func.sdc
+	grep -v "^create_clock -name clk " $(VIEWS)/krh_shift.sdc > $(BROKEN_VIEWS)/krh_shift.sdc
+	@output=$$( $(call read_back_views,$(BROKEN_VIEWS),$(VIEWS)/krh.v,$(REPORTS)/views_broken.txt,readback_broken) 2>&1 ); \
+	  echo "$$output" | tail -1; \
+	  for view in $(VIEW_FILES); do \
+	    echo "$$output" | tail -1 | grep -q " $$view\b" || { echo "views-broken: the broken $$view was read back without a fault"; exit 1; }; \
+	  done; \
+	  echo "views-broken: every broken view was refused"
+
+# TABLES FOR THE INTEGRATION NOTES
+# Pins, clock insertion delays and port arcs against the budgets, from the
+# views of the run named by RUN. UPDATE names a document whose generated
+# tables are replaced in place (make views-tables RUN=r09
+# UPDATE=doc/integration.rst).
+VIEW_TABLE_INPUTS = --lef $(VIEWS)/krh.lef --run $(RUN) \
+	  $(foreach corner,ss ff,--lib $(corner) $(VIEWS)/krh_$(corner).lib $(OBJECTS)/view_arrivals_$(corner).txt)
+
+views-tables: $(REPORTS)/views_readback.txt flow/views_tables.py
+	@test -n "$(RUN)" || { echo "views-tables: name the run, as in RUN=r09"; exit 1; }
+	$(PYTHON_EXE) flow/views_tables.py $(VIEW_TABLE_INPUTS) > $(REPORTS)/views_tables.rst
+	@echo "views-tables: $(REPORTS)/views_tables.rst"
+	$(if $(UPDATE),$(PYTHON_EXE) flow/views_tables.py $(VIEW_TABLE_INPUTS) --update $(UPDATE))

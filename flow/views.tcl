@@ -18,9 +18,9 @@ proc read_parasitics {spef} {
   sta::set_path_divider /
 }
 
-# Functional constraints with the tree built
-proc read_constraints {} {
-  set ::SIGNOFF_MODE func
+# Constraints of one mode with the tree built
+proc read_constraints {mode} {
+  set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_operating_conditions -analysis_type on_chip_variation
@@ -134,7 +134,10 @@ if {$step eq "abstract"} {
       incr routed
     }
   }
+  set die [$block getDieArea]
   set counts [open $::env(VIEW_COUNTS) w]
+  puts $counts "die_width_um [expr {double([$die dx]) / $units}]"
+  puts $counts "die_height_um [expr {double([$die dy]) / $units}]"
   puts $counts "signal_ports $ports"
   puts $counts "supply_ports $supplies"
   puts $counts "logic_instances $logic"
@@ -144,9 +147,9 @@ if {$step eq "abstract"} {
 }
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners share one
-# extraction. The rules hold no via resistance, and the platform's values
-# are set on the cut layers first.
+# The kit has one set of extraction rules, and sign-off extracts with it at
+# every corner, so one SPEF serves SS, TT and FF. The rules hold no via
+# resistance, and the platform's values are set on the cut layers first.
 if {$step eq "parasitics"} {
   read_db $::env(FINAL_DB)
   set block [ord::get_db_block]
@@ -198,13 +201,23 @@ if {$step eq "timing"} {
   read_db $::env(FINAL_DB)
   read_parasitics $::env(VIEW_SPEF)
   set ::krh_no_driving_cell 1
-  read_constraints
+  read_constraints func
   report_checks -path_delay min_max -format end
   write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name krh $::env(VIEW_LIB)
+
+  # Port budgets count from the mean clock arrival, which is kept beside the
+  # model to compare its arcs with the budgets.
+  set file [open $::env(VIEW_ARRIVALS) w]
+  foreach clock {clk ctl_clk} {
+    puts $file "$clock [mean_clock_arrival $clock]"
+  }
+  close $file
   exit
 }
 
 # CONSTRAINTS
+# One file per mode, written from the constraints as the timer resolved them,
+# so port delays name their reference register pin.
 if {$step eq "sdc"} {
   suppress_message STA 1212
   foreach lib $::env(VIEW_LIBS) {
@@ -212,8 +225,8 @@ if {$step eq "sdc"} {
   }
   read_db $::env(FINAL_DB)
   read_parasitics $::env(VIEW_SPEF)
-  read_constraints
-  write_sdc -no_timestamp $views/krh.sdc
+  read_constraints $::env(VIEW_MODE)
+  write_sdc -no_timestamp $::env(VIEW_SDC)
   exit
 }
 

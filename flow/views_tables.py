@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+
+import argparse
+import bisect
+import re
+import sys
+from fnmatch import fnmatch
+
+# Interfaces in functional mode: name, ports, budget (ps), clock of the
+# budget, clock of the block's registers, period between the two, setup and
+# hold uncertainty (ps), all from the constraints
+INTERFACES = [
+    ("match input stream", ["match_in_*"], 420.0, "clk", "clk", 937.5, 28.0, 8.0),
+    ("match output stream", ["match_out_*"], 420.0, "clk", "clk", 937.5, 28.0, 8.0),
+    ("AXI4 read master", ["m_axi_*"], 375.0, "clk", "clk", 937.5, 28.0, 8.0),
+    ("NoC pass-through", ["noc_in*", "noc_out*"], 470.0, "clk", "clk", 937.5, 28.0, 8.0),
+    ("AXI4-Lite slave", ["s_axil_*"], 750.0, "ctl_clk", "ctl_clk", 1875.0, 56.0, 8.0),
+    ("scan ports, clk chains", ["scan_in*", "scan_out*"], 420.0, "clk", "clk", 937.5, 28.0, 8.0),
+]
+# The ctl_clk chain's scan ports are timed against clk, so they cross domains.
+CROSSING = {"input": ("scan ports, ctl_clk chain", ["scan_in*"], 420.0, "clk", "ctl_clk", 937.5, 76.0, 28.0),
+            "output": ("scan ports, ctl_clk chain", ["scan_out*"], 420.0, "clk", "ctl_clk", 937.5, 48.0, 28.0)}
+CLOCKS = ["clk", "ctl_clk"]
+LOAD_FF = 5.0
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True, help="the LEF view")
+    parser.add_argument("--lib", nargs=3, action="append", metavar=("CORNER", "LIBERTY", "ARRIVALS"), required=True,
+                        help="a Liberty view and the mean clock arrivals written with it")
+    parser.add_argument("--run", required=True, help="run name quoted in the output")
+    parser.add_argument("--update", help="a document whose generated tables are replaced in place")
+    return parser.parse_args()
+
+
+# LEF PINS
+def read_pins(path):
+    """Die size and {pin: (layer, [rect])} of the LEF view"""
+    pins = {}
+    size = None
+    pin = layer = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif pin and words[0] == "LAYER":
+                layer = words[1]
+            elif pin and words[0] == "RECT":
+                pins[pin].append((layer, [float(value) for value in words[1:5]]))
+    return size, pins
+
+
+def edge_of(rect, size):
+    x0, y0, x1, y1 = rect
+    width, height = size
+    sides = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+    return min(sides, key=sides.get)
+
+
+def pin_rows(size, pins):
+    groups = {}
+    for pin, shapes in pins.items():
+        if pin in ("VDD", "VSS"):
+            continue
+        layer, rect = shapes[0]
+        edge = edge_of(rect, size)
+        along = (rect[1] + rect[3]) / 2 if edge in ("west", "east") else (rect[0] + rect[2]) / 2
+        key = (pin.split("[")[0], edge, layer)
+        groups.setdefault(key, []).append(along)
+    rows = []
+    order = {"north": 0, "east": 1, "south": 2, "west": 3}
+    for (group, edge, layer), positions in sorted(groups.items(), key=lambda item: (order[item[0][1]], min(item[1]))):
+        rows.append([f"``{group}``", edge, layer, str(len(positions)),
+                     f"{min(positions):.2f} to {max(positions):.2f}" if len(positions) > 1 else f"{positions[0]:.2f}"])
+    return rows
+
+
+def supply_rows(pins):
+    rows = []
+    for name in ("VDD", "VSS"):
+        shapes = pins.get(name, [])
+        layers = sorted({layer for layer, _ in shapes})
+        centres = sorted((rect[0] + rect[2]) / 2 for _, rect in shapes)
+        widths = sorted({round(rect[2] - rect[0], 3) for _, rect in shapes})
+        pitch = min(b - a for a, b in zip(centres, centres[1:])) if len(centres) > 1 else 0.0
+        rows.append([name, " ".join(layers), str(len(shapes)), " ".join(f"{width:.2f}" for width in widths),
+                     f"{pitch:.2f}", f"{centres[0]:.2f}" if centres else "-"])
+    return rows
+
+
+# LIBERTY
+def read_arcs(path):
+    """Port arcs of the timing model: {pin: [{related, type, tables}]}"""
+    arcs = {}
+    pin = None
+    arc = None
+    table = None
+    with open(path) as stream:
+        for line in stream:
+            text = line.strip()
+            match = re.match(r'pin\("([^"]+)"\)', text)
+            if match:
+                pin = match.group(1)
+                arcs.setdefault(pin, [])
+                continue
+            if text.startswith("timing()"):
+                arc = {"related": None, "type": None, "tables": {}}
+                arcs[pin].append(arc)
+                continue
+            if arc is None:
+                continue
+            match = re.match(r'related_pin\s*:\s*"([^"]+)"', text)
+            if match:
+                arc["related"] = match.group(1)
+            match = re.match(r"timing_type\s*:\s*(\w+)", text)
+            if match:
+                arc["type"] = match.group(1)
+            match = re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", text)
+            if match:
+                table = match.group(1)
+                arc["tables"][table] = {"index": None, "values": None}
+            match = re.match(r'index_1\("([^"]+)"\)', text)
+            if match and table:
+                arc["tables"][table]["index"] = [float(value) for value in match.group(1).split(",")]
+            match = re.match(r'values\("([^"]+)"\)', text)
+            if match and table:
+                arc["tables"][table]["values"] = [float(value) for value in match.group(1).split(",")]
+                table = None
+    return arcs
+
+
+def at_load(table):
+    index, values = table["index"], table["values"]
+    if index is None or len(values) == 1:
+        return values[0]
+    position = min(max(bisect.bisect_left(index, LOAD_FF), 1), len(index) - 1)
+    x0, x1 = index[position - 1], index[position]
+    y0, y1 = values[position - 1], values[position]
+    return y0 + (y1 - y0) * (LOAD_FF - x0) / (x1 - x0)
+
+
+def worst(arcs, patterns, clock, kind):
+    """Largest value of one arc kind over the interface's pins, and its pin"""
+    names = {"setup": ("setup_rising", ("rise_constraint", "fall_constraint")),
+             "hold": ("hold_rising", ("rise_constraint", "fall_constraint")),
+             "output": ("rising_edge", ("cell_rise", "cell_fall"))}
+    timing_type, tables = names[kind]
+    best = None
+    for pin, pin_arcs in arcs.items():
+        if not any(fnmatch(pin, pattern) for pattern in patterns):
+            continue
+        for arc in pin_arcs:
+            if arc["type"] != timing_type or arc["related"] != clock:
+                continue
+            value = max(at_load(arc["tables"][name]) for name in tables if name in arc["tables"])
+            if best is None or value > best[0]:
+                best = (value, pin)
+    return best
+
+
+def main():
+    args = parse_arguments()
+    rows_in, rows_out, rows_clock = [], [], []
+    for corner, path, arrivals_path in args.lib:
+        arcs = read_arcs(path)
+        with open(arrivals_path) as stream:
+            arrivals = {words[0]: float(words[1]) for words in map(str.split, stream) if len(words) == 2}
+        for clock in CLOCKS:
+            tree = {}
+            for arc in arcs.get(clock, []):
+                if arc["type"] in ("min_clock_tree_path", "max_clock_tree_path"):
+                    tree[arc["type"]] = at_load(arc["tables"]["cell_rise"])
+            if len(tree) == 2 and clock in arrivals:
+                rows_clock.append([f"``{clock}``", corner.upper(), f"{tree['min_clock_tree_path']:.1f}",
+                                   f"{arrivals[clock]:.1f}", f"{tree['max_clock_tree_path']:.1f}"])
+        for clock in CLOCKS:
+            if clock not in arrivals:
+                print(f"views_tables.py: {arrivals_path} has no arrival of {clock}", file=sys.stderr)
+                return 1
+
+        for name, patterns, budget, reference, clock, period, setup_uncertainty, hold_uncertainty in \
+                INTERFACES + [CROSSING["input"]]:
+            arrival = arrivals[reference]
+            setup = worst(arcs, patterns, clock, "setup")
+            hold = worst(arcs, patterns, clock, "hold")
+            if setup and hold:
+                rows_in.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
+                                f"{setup[0]:.1f}", f"{period - setup_uncertainty - setup[0] - arrival - budget:.1f}",
+                                f"{hold[0]:.1f}", f"{arrival - hold_uncertainty - hold[0]:.1f}",
+                                f"``{setup[1]}``, ``{hold[1]}``"])
+
+        for name, patterns, budget, reference, clock, period, setup_uncertainty, hold_uncertainty in \
+                INTERFACES + [CROSSING["output"]]:
+            arrival = arrivals[reference]
+            output = worst(arcs, patterns, clock, "output")
+            if output:
+                margin = arrival + period - setup_uncertainty - budget - output[0]
+                rows_out.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
+                                 f"{output[0]:.1f}", f"{margin:.1f}", f"``{output[1]}``"])
+
+    if not (rows_in and rows_out and rows_clock):
+        print("views_tables.py: the Liberty views have no port or clock tree arcs", file=sys.stderr)
+        return 1
+    size, pins = read_pins(args.lef)
+    if size is None or not pins:
+        print(f"views_tables.py: {args.lef} has no macro size or pins", file=sys.stderr)
+        return 1
+    lef_note = f"from the LEF view of run {args.run}"
+    liberty_note = f"from the Liberty views of run {args.run}"
+    tables = {
+        "Signal pins (positions along the edge in um)":
+            table("Signal pins (positions along the edge in um)", lef_note,
+                  ["ports", "edge", "layer", "pins", "position"], pin_rows(size, pins)),
+        "Supply pins (um)":
+            table("Supply pins (um)", lef_note,
+                  ["net", "layer", "straps", "width", "pitch", "first strap centre at x"], supply_rows(pins)),
+        "Clock insertion delay, rising edge (ps)":
+            table("Clock insertion delay, rising edge (ps)", liberty_note,
+                  ["clock", "corner", "shortest", "mean", "longest"], rows_clock),
+        "Inputs (ps)":
+            table("Inputs (ps)", liberty_note,
+                  ["interface", "corner", "budget", "mean arrival", "setup arc", "setup margin",
+                   "hold arc", "hold margin", "worst pins (setup, hold)"], rows_in),
+        "Outputs (ps)":
+            table("Outputs (ps)", liberty_note,
+                  ["interface", "corner", "budget", "mean arrival", "clock to output", "margin", "worst pin"],
+                  rows_out),
+    }
+    if args.update:
+        update(args.update, tables)
+    else:
+        print("\n\n".join("\n".join(lines) for lines in tables.values()))
+    return 0
+
+
+def table(title, note, header, rows):
+    lines = [f".. Generated by flow/views_tables.py {note}.", "", f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines
+
+
+def update(path, tables):
+    """Replace every generated table of the document by the one of the same title."""
+    with open(path) as stream:
+        lines = stream.read().split("\n")
+    output = []
+    index = 0
+    replaced = 0
+    while index < len(lines):
+        line = lines[index]
+        if not line.startswith(".. Generated by flow/views_tables.py"):
+            output.append(line)
+            index += 1
+            continue
+        title = lines[index + 2].split("::", 1)[1].strip() if index + 2 < len(lines) else ""
+        if title not in tables:
+            raise SystemExit(f"views_tables.py: {path} has a generated table '{title}' that is not made any more")
+        index += 3
+        while index < len(lines) and (lines[index].startswith(" ") or lines[index] == ""):
+            if lines[index] == "" and index + 1 < len(lines) and not lines[index + 1].startswith(" "):
+                break
+            index += 1
+        output.extend(tables.pop(title))
+        replaced += 1
+    if tables:
+        raise SystemExit(f"views_tables.py: {path} has no place for {', '.join(tables)}")
+    with open(path, "w") as stream:
+        stream.write("\n".join(output))
+    print(f"views_tables.py: {replaced} tables of {path} replaced")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
