@@ -26,7 +26,7 @@ export REPORTS_DIR = $(REPORTS)
 export OBJECTS_DIR = $(OBJECTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan global-place stitch place cts grt route picture picture-final signoff signoff-run ci ci-function ci-flow ci-early ci-floorplan checks sdc-checks clean FORCE
+.PHONY: all synth floorplan pdn scan global-place stitch place cts grt route picture picture-units picture-final signoff signoff-run ci ci-function ci-flow ci-early ci-floorplan checks sdc-checks clean FORCE
 
 all: signoff
 
@@ -157,6 +157,12 @@ picture: $(REPORTS)/place.png
 $(REPORTS)/place.png: $(BUILD)/5_place.odb flow/picture.py
 	$(RUN_PYTHON) flow/picture.py > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
+picture-units: $(REPORTS)/units_place.png
+
+$(REPORTS)/units_place.png: $(BUILD)/5_place.odb flow/units_picture.py
+	$(RUN_PYTHON) flow/units_picture.py $(BUILD)/5_place.odb $@ > $(LOGS)/units_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/units_picture.log; exit 1; }
+
 picture-final: $(REPORTS)/final.png
 
 $(REPORTS)/final.png: $(BUILD)/6_final.odb flow/picture.py
@@ -171,7 +177,7 @@ $(REPORTS)/final.png: $(BUILD)/6_final.odb flow/picture.py
 # four threads so that the whole stays within the machine.
 SIGNOFF_OUT := build/signoff/krh
 SIGNOFF_JOBS ?= 3
-SIGNOFF_PARTS := signoff-run picture-final own-checks own-checks-broken scan-flush scan-flush-broken reset-sim reset-sim-broken power views views-broken
+SIGNOFF_PARTS := signoff-run picture-final picture-units own-checks own-checks-broken scan-flush scan-flush-broken reset-sim reset-sim-broken power views views-broken
 
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTS) \
