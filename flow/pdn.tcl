@@ -31,7 +31,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The SRAM supply pins run across each macro on M4. M5 straps at a finer
-# pitch than the core's cross them and join the core grid on M6.
+# pitch than the core's cross them and join the core grid on M6. The halo
+# is under the macros' 1.08 um keep-out, so the core straps reach the rail
+# along each macro's lower edge (a VSS rail on the macros' grid) and its via
+# stacks are kept.
 set rams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -39,7 +42,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name sram -macro -cells [lsort -unique $rams] -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {0.81 0.81 0.81 0.81}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
