@@ -132,6 +132,21 @@ module krh_axi_reader (
     end
   end
 
+  // Beat word for the next cycle, so the SRAM address leaves a register.
+  // A burst pushed into the entry that is read next is taken from the request.
+  logic [2:0] fifo_read_d;
+  logic [3:0] beat_index_d;
+  logic [7:0] base_word_d;
+  logic [7:0] beat_word_q;
+
+  assign fifo_read_d = fifo_read + 3'(pop);
+  assign beat_index_d = beat_write ? (pop ? 4'd0 : beat_index + 4'd1) : beat_index;
+  assign base_word_d = (push & (fifo_write == fifo_read_d)) ? req_word : fifo_word[fifo_read_d];
+
+  always_ff @(posedge burst_clk) begin
+    beat_word_q <= {base_word_d[7:4], base_word_d[3:0] + beat_index_d};
+  end
+
   for (genvar s = 0; s < 3; s++) begin : g_pending
     assign slot_pending[s] = slot_count[s] != 4'd0;
   end
@@ -144,6 +159,7 @@ module krh_axi_reader (
   // cycle after a captured beat, so rvalid_q is never left standing.
   logic         rvalid_d;
   logic         rvalid_q;
+  logic         data_keep;
   logic [255:0] rdata_q;
   logic [1:0]   rresp_q;
   logic         rlast_q;
@@ -159,16 +175,25 @@ module krh_axi_reader (
   end
 
   always_ff @(posedge beat_clk) begin
-    rdata_q <= m_axi_rdata;
     rresp_q <= m_axi_rresp;
     rlast_q <= m_axi_rlast;
+  end
+
+  // The data register feeds the SRAM write data pins directly, so the error
+  // mask and the idle zeros are applied here, a cycle ahead of the write. It
+  // holds zeros in every cycle without a beat write, as the zero fill needs,
+  // and the beat gate closes only after such a cycle.
+  assign data_keep = rvalid_d & (outstanding_d != 4'd0) & ~m_axi_rresp[1] & ~rst;
+
+  always_ff @(posedge beat_clk) begin
+    rdata_q <= data_keep ? m_axi_rdata : '0;
   end
 
   // BEAT ROUTING
   assign beat_write = rvalid_q & (outstanding != 4'd0);
   assign pop = beat_write & rlast_q;
   assign beat_slot = fifo_slot[fifo_read];
-  assign beat_word = {fifo_word[fifo_read][7:4], fifo_word[fifo_read][3:0] + beat_index};
+  assign beat_word = beat_word_q;
   assign beat_error = rresp_q[1];
   assign beat_data = rdata_q;
 

@@ -208,14 +208,16 @@ module krh_front
 
   // TILE BUFFER WRITES
   // Returning beats have the write port first. A zero fill waits for a cycle
-  // without a beat, and an error beat is written as zeros.
+  // without a beat. The reader's data register already holds zeros for an
+  // error beat and for every cycle without a beat, so it drives the SRAM
+  // data pins without a gate.
   logic [2:0]   write_enable;
   logic [7:0]   write_word;
   logic [255:0] write_data;
 
   assign write_enable = beat_write ? 3'(3'b001 << beat_slot) : zero_write ? 3'(3'b001 << zero_slot) : 3'b000;
   assign write_word = beat_write ? beat_word : zero_word;
-  assign write_data = (beat_write & ~beat_error) ? beat_data : '0;
+  assign write_data = beat_data;
 
   krh_tile_buffers u_buffers (
     .clk          (clk),
