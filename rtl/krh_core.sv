@@ -54,6 +54,10 @@ module krh_core #(
 
   // SEQUENCER
   logic       clk_run;
+  logic       clk_layer1;
+  logic       clk_rq1;
+  logic       clk_layer23;
+  logic       clk_output;
   logic       room;
   logic       inflight;
   logic       take_next;
@@ -79,6 +83,10 @@ module krh_core #(
     .rst              (rst),
     .scan_en          (scan_en),
     .clk_run          (clk_run),
+    .clk_layer1       (clk_layer1),
+    .clk_rq1          (clk_rq1),
+    .clk_layer23      (clk_layer23),
+    .clk_output       (clk_output),
     .enable           (enable),
     .head_valid       (head_valid),
     .head_ready       (head_ready),
@@ -123,6 +131,7 @@ module krh_core #(
   krh_correlator u_correlator (
     .clk         (clk),
     .clk_run     (clk_run),
+    .clk_stage   (clk_layer1),
     .rst         (rst),
     .scan_en     (scan_en),
     .take_next   (take_next),
@@ -151,7 +160,7 @@ module krh_core #(
     .TAG_WIDTH (1)
   ) u_rq0 (
     .clk       (clk),
-    .clk_run   (clk_run),
+    .clk_stage (clk_layer1),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_load   (corr_load),
@@ -172,35 +181,38 @@ module krh_core #(
   krh_engine #(
     .LANES (LANES)
   ) u_engine (
-    .clk        (clk),
-    .clk_run    (clk_run),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .w_rd_addr  (w_rd_addr),
-    .w_layer1   (w_layer1),
-    .w_layer2   (w_layer2),
-    .w_layer3   (w_layer3),
-    .w_rd_data  (w_rd_data),
-    .x0         (x0),
-    .bias1      (bias1),
-    .bias2      (bias2),
-    .bias3      (bias3),
-    .rq_scale   (rq_scale[16 +: 48]),
-    .rq_shift   (rq_shift[6 +: 18]),
-    .rq1_load   (rq1_load),
-    .rq1_gate   (rq1_gate),
-    .rq1_index  (rq1_index),
-    .rq2_load   (rq2_load),
-    .rq2_gate   (rq2_gate),
-    .rq2_layer3 (rq2_layer3),
-    .rq2_index  (rq2_index),
-    .y          (y)
+    .clk         (clk),
+    .clk_layer1  (clk_layer1),
+    .clk_rq1     (clk_rq1),
+    .clk_layer23 (clk_layer23),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .w_rd_addr   (w_rd_addr),
+    .w_layer1    (w_layer1),
+    .w_layer2    (w_layer2),
+    .w_layer3    (w_layer3),
+    .w_rd_data   (w_rd_data),
+    .x0          (x0),
+    .bias1       (bias1),
+    .bias2       (bias2),
+    .bias3       (bias3),
+    .rq_scale    (rq_scale[16 +: 48]),
+    .rq_shift    (rq_shift[6 +: 18]),
+    .rq1_load    (rq1_load),
+    .rq1_gate    (rq1_gate),
+    .rq1_index   (rq1_index),
+    .rq2_load    (rq2_load),
+    .rq2_gate    (rq2_gate),
+    .rq2_layer3  (rq2_layer3),
+    .rq2_index   (rq2_index),
+    .y           (y)
   );
 
   // OUTPUT
   krh_output u_output (
     .clk              (clk),
     .clk_run          (clk_run),
+    .clk_stage        (clk_output),
     .rst              (rst),
     .scan_en          (scan_en),
     .take_next        (take_next),

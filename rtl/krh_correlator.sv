@@ -2,6 +2,7 @@
 module krh_correlator (
   input  logic               clk,
   input  logic               clk_run,
+  input  logic               clk_stage,
   input  logic               rst,
   input  logic               scan_en,
 
@@ -67,7 +68,7 @@ module krh_correlator (
   logic              product_load;
   logic              partial_load;
 
-  always_ff @(posedge clk_run) begin
+  always_ff @(posedge clk_stage) begin
     if (rst) begin
       descriptor_gate <= '1;
       window_gate <= '1;

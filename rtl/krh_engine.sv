@@ -3,7 +3,9 @@ module krh_engine #(
   parameter int LANES = 32
 ) (
   input  logic              clk,
-  input  logic              clk_run,
+  input  logic              clk_layer1,
+  input  logic              clk_rq1,
+  input  logic              clk_layer23,
   input  logic              rst,
   input  logic              scan_en,
 
@@ -63,55 +65,83 @@ module krh_engine #(
   assign read_last[3] = layer2_last;
 
   // LANE CONTROL PER GROUP OF EIGHT
-  logic [SUBGROUPS-1:0] load;
-  logic [SUBGROUPS-1:0] load_first;
-  logic [SUBGROUPS-1:0] load_last;
-  logic [SUBGROUPS-1:0] operand_valid;
-  logic [SUBGROUPS-1:0] operand_last;
+  // Group 0 is clocked in the frames of layer 1, group 1 in those of
+  // layers 2 and 3.
   logic [SUBGROUPS-1:0] preload;
   logic [SUBGROUPS-1:0] operand_gate;
   logic [SUBGROUPS-1:0] product_gate;
   logic [SUBGROUPS-1:0] accumulate_gate;
   logic [SUBGROUPS-1:0] capture_gate;
-  logic [3:0]           load_index;
-  logic                 load_layer3;
-  logic                 operand_layer3;
 
-  always_ff @(posedge clk_run) begin
+  for (genvar s = 0; s < SUBGROUPS; s++) begin : g_control
+    logic clk_control;
+    logic load_flag;
+    logic load_first;
+    logic load_last;
+    logic operand_valid;
+    logic operand_last;
+    logic preload_flag;
+    logic operand_enable;
+    logic product_enable;
+    logic accumulate_enable;
+    logic capture_enable;
+
+    if (s < 2) begin : g_layer1
+      assign clk_control = clk_layer1;
+    end else begin : g_layer23
+      assign clk_control = clk_layer23;
+    end
+
+    always_ff @(posedge clk_control) begin
+      if (rst) begin
+        load_flag <= 1'b0;
+        load_first <= 1'b0;
+        load_last <= 1'b0;
+        operand_valid <= 1'b0;
+        operand_last <= 1'b0;
+        preload_flag <= 1'b0;
+        operand_enable <= 1'b1;
+        product_enable <= 1'b1;
+        accumulate_enable <= 1'b1;
+        capture_enable <= 1'b1;
+      end else begin
+        load_flag <= read[s];
+        load_first <= read_first[s];
+        load_last <= read_last[s];
+        operand_valid <= load_flag;
+        operand_last <= load_last;
+        preload_flag <= load_flag && load_first;
+        operand_enable <= read[s];
+        product_enable <= load_flag;
+        accumulate_enable <= (operand_valid && !operand_last) || (load_flag && load_first);
+        capture_enable <= operand_valid && operand_last;
+      end
+    end
+
+    assign preload[s] = preload_flag;
+    assign operand_gate[s] = operand_enable;
+    assign product_gate[s] = product_enable;
+    assign accumulate_gate[s] = accumulate_enable;
+    assign capture_gate[s] = capture_enable;
+  end
+
+  // The operand index holds outside group 1 reads, so that the bank
+  // multiplexers stay still.
+  logic [3:0] load_index;
+  logic       load_layer3;
+  logic       operand_layer3;
+
+  always_ff @(posedge clk_layer23) begin
     if (rst) begin
-      load <= '0;
-      load_first <= '0;
-      load_last <= '0;
-      operand_valid <= '0;
-      operand_last <= '0;
-      preload <= '0;
       load_index <= 4'd0;
       load_layer3 <= 1'b0;
       operand_layer3 <= 1'b0;
     end else begin
-      load <= read;
-      load_first <= read_first;
-      load_last <= read_last;
-      operand_valid <= load;
-      operand_last <= load_last;
-      preload <= load & load_first;
-      load_index <= w_rd_addr[3:0];
+      if (read[2]) begin
+        load_index <= w_rd_addr[3:0];
+      end
       load_layer3 <= w_layer3;
       operand_layer3 <= load_layer3;
-    end
-  end
-
-  always_ff @(posedge clk_run) begin
-    if (rst) begin
-      operand_gate <= '1;
-      product_gate <= '1;
-      accumulate_gate <= '1;
-      capture_gate <= '1;
-    end else begin
-      operand_gate <= read;
-      product_gate <= load;
-      accumulate_gate <= (operand_valid & ~operand_last) | (load & load_first);
-      capture_gate <= operand_valid & operand_last;
     end
   end
 
@@ -247,7 +277,7 @@ module krh_engine #(
     .TAG_WIDTH (4)
   ) u_rq1 (
     .clk       (clk),
-    .clk_run   (clk_run),
+    .clk_stage (clk_rq1),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_load   (rq1_load),
@@ -297,7 +327,7 @@ module krh_engine #(
     .TAG_WIDTH (5)
   ) u_rq2 (
     .clk       (clk),
-    .clk_run   (clk_run),
+    .clk_stage (clk_layer23),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_load   (rq2_load),
@@ -320,12 +350,18 @@ module krh_engine #(
   logic clk_x1;
   logic clk_x2;
 
-  always_ff @(posedge clk_run) begin
+  always_ff @(posedge clk_rq1) begin
     if (rst) begin
       x1_gate <= 1'b1;
-      x2_gate <= 1'b1;
     end else begin
       x1_gate <= x1_soon;
+    end
+  end
+
+  always_ff @(posedge clk_layer23) begin
+    if (rst) begin
+      x2_gate <= 1'b1;
+    end else begin
       x2_gate <= x2_soon;
     end
   end

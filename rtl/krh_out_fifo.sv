@@ -3,7 +3,7 @@ module krh_out_fifo #(
   parameter int DEPTH = 6
 ) (
   input  logic        clk,
-  input  logic        clk_run,
+  input  logic        clk_stage,
   input  logic        rst,
   input  logic        scan_en,
 
@@ -53,7 +53,7 @@ module krh_out_fifo #(
   end
 
   // ENTRIES
-  always_ff @(posedge clk_run) begin
+  always_ff @(posedge clk_stage) begin
     if (rst) begin
       entry_gate <= '1;
     end else begin

@@ -6,6 +6,7 @@ module krh_output
 ) (
   input  logic              clk,
   input  logic              clk_run,
+  input  logic              clk_stage,
   input  logic              rst,
   input  logic              scan_en,
 
@@ -59,18 +60,22 @@ module krh_output
   record_t            record [RECORDS];
   logic [RECORDS-1:0] record_set;
 
+  always_ff @(posedge clk_stage) begin
+    if (rst) begin
+      record_read <= 3'd0;
+    end else if (out_write) begin
+      record_read <= (record_read == 3'(RECORDS - 1)) ? 3'd0 : record_read + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk_run) begin
     if (rst) begin
       record_write <= 3'd0;
-      record_read <= 3'd0;
       record_valid <= '0;
       record_gate <= '1;
     end else begin
       if (head_take) begin
         record_write <= (record_write == 3'(RECORDS - 1)) ? 3'd0 : record_write + 3'd1;
-      end
-      if (out_write) begin
-        record_read <= (record_read == 3'(RECORDS - 1)) ? 3'd0 : record_read + 3'd1;
       end
       for (int r = 0; r < RECORDS; r++) begin
         if (head_take && (record_write == 3'(r))) begin
@@ -205,7 +210,7 @@ module krh_output
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk        (clk),
-    .clk_run    (clk_run),
+    .clk_stage  (clk_stage),
     .rst        (rst),
     .scan_en    (scan_en),
     .write_soon (out_logit_load),
@@ -236,7 +241,7 @@ module krh_output
   logic count_gate;
   logic clk_count;
 
-  always_ff @(posedge clk_run) begin
+  always_ff @(posedge clk_stage) begin
     if (rst) begin
       count_gate <= 1'b1;
     end else begin

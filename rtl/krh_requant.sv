@@ -4,7 +4,7 @@ module krh_requant #(
   parameter int TAG_WIDTH = 4
 ) (
   input  logic                    clk,
-  input  logic                    clk_run,
+  input  logic                    clk_stage,
   input  logic                    rst,
   input  logic                    scan_en,
 
@@ -31,7 +31,7 @@ module krh_requant #(
   logic sum_gate;
   logic round_gate;
 
-  always_ff @(posedge clk_run) begin
+  always_ff @(posedge clk_stage) begin
     if (rst) begin
       in_valid <= 1'b0;
       multiply_valid <= 1'b0;

@@ -4,6 +4,10 @@ module krh_sequencer (
   input  logic       rst,
   input  logic       scan_en,
   output logic       clk_run,        // head-level gated clock of the control flops
+  output logic       clk_layer1,     // correlation and layer 1, frames 0 and 1 of a match
+  output logic       clk_rq1,        // layer 1 requantizer, frame 1
+  output logic       clk_layer23,    // layers 2 and 3 and their requantizer, frames 2 to 4
+  output logic       clk_output,     // output stage, frame 4
 
   input  logic       enable,
   input  logic       head_valid,
@@ -67,6 +71,7 @@ module krh_sequencer (
   localparam int OUT_META      = 130;
   localparam int OUT_WRITE     = 134;
   localparam int FRAMES        = 5;
+  localparam int SETTLE        = 5;    // cycles until a stage's pipeline is idle after its last event
 
   // A match taken k frames ago is at cycle 28 k + slot of its schedule.
   function automatic logic due(input logic [4:0] slot, input logic [FRAMES-1:0] frames,
@@ -79,6 +84,17 @@ module krh_sequencer (
       end
     end
     return hit;
+  endfunction
+
+  // Frames of a match in which a stage's flops can change, when they change
+  // between schedule cycles first and last. The edges of frame k load
+  // cycles 28 k + 1 to 28 k + 28.
+  function automatic logic [FRAMES-1:0] frames_of(input int first, input int last);
+    logic [FRAMES-1:0] mask;
+    for (int k = 0; k < FRAMES; k++) begin
+      mask[k] = (first <= 28 * k + 28) && (last >= 28 * k + 1);
+    end
+    return mask;
   endfunction
 
   // MODE
@@ -171,6 +187,63 @@ module krh_sequencer (
     end
   end
 
+  // STAGE GATES
+  // A stage's gate is open for whole frames in which some match is at a
+  // position that the stage serves. The enable is loaded at the boundary, so
+  // the stage also takes the boundary edge that ends the frame. Loads at the
+  // take itself (cycle 0) stay on clk_run.
+  localparam logic [FRAMES-1:0] LAYER1_FRAMES  = frames_of(B_READ_FIRST + 1, L1_LAST + SETTLE);
+  localparam logic [FRAMES-1:0] RQ1_FRAMES     = frames_of(RQ1_FIRST, RQ1_LAST + SETTLE);
+  localparam logic [FRAMES-1:0] LAYER23_FRAMES = frames_of(L2_FIRST, RQ2_L3_LAST + SETTLE);
+  localparam logic [FRAMES-1:0] OUTPUT_FRAMES  = frames_of(OUT_META, OUT_WRITE + SETTLE);
+
+  logic layer1_stage;
+  logic rq1_stage;
+  logic layer23_stage;
+  logic output_stage;
+
+  always_ff @(posedge clk_run) begin
+    if (rst) begin
+      layer1_stage <= 1'b1;
+      rq1_stage <= 1'b1;
+      layer23_stage <= 1'b1;
+      output_stage <= 1'b1;
+    end else begin
+      layer1_stage <= |(frames_next & LAYER1_FRAMES);
+      rq1_stage <= |(frames_next & RQ1_FRAMES);
+      layer23_stage <= |(frames_next & LAYER23_FRAMES);
+      output_stage <= |(frames_next & OUTPUT_FRAMES);
+    end
+  end
+
+  krh_clock_gate u_layer1_gate (
+    .clk       (clk),
+    .enable    (layer1_stage),
+    .scan_en   (scan_en),
+    .gated_clk (clk_layer1)
+  );
+
+  krh_clock_gate u_rq1_gate (
+    .clk       (clk),
+    .enable    (rq1_stage),
+    .scan_en   (scan_en),
+    .gated_clk (clk_rq1)
+  );
+
+  krh_clock_gate u_layer23_gate (
+    .clk       (clk),
+    .enable    (layer23_stage),
+    .scan_en   (scan_en),
+    .gated_clk (clk_layer23)
+  );
+
+  krh_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_stage),
+    .scan_en   (scan_en),
+    .gated_clk (clk_output)
+  );
+
   // WEIGHT WORD OF EACH SLOT
   logic [5:0] word_next;
   logic       layer1_next;
@@ -209,50 +282,80 @@ module krh_sequencer (
   assign log_var_next = due(slot_next, frames_next, OUT_META + 2, OUT_META + 2);
   assign logit_next = due(slot_next, frames_next, OUT_META + 3, OUT_META + 3);
 
+  // Indices and the weight address hold between their events, so that the
+  // capture and bank multiplexers downstream stay still.
+  logic read_next;
+
+  assign read_next = layer1_next || layer2_next || layer3_next;
+
   always_ff @(posedge clk_run) begin
     if (rst) begin
       b_rd_en <= 1'b0;
       w_rd_en <= 1'b0;
       w_rd_addr <= 6'd0;
-      w_layer1 <= 1'b0;
-      w_layer2 <= 1'b0;
-      w_layer3 <= 1'b0;
-      rq1_load <= 1'b0;
-      rq1_index <= 4'd0;
-      rq2_load <= 1'b0;
-      rq2_layer3 <= 1'b0;
-      rq2_index <= 4'd0;
-      out_logit_load <= 1'b0;
-      out_write <= 1'b0;
     end else begin
       b_rd_en <= due(slot_next, frames_next, B_READ_FIRST, B_READ_LAST);
-      w_rd_en <= layer1_next || layer2_next || layer3_next;
-      w_rd_addr <= word_next;
-      w_layer1 <= layer1_next;
-      w_layer2 <= layer2_next;
-      w_layer3 <= layer3_next;
-      rq1_load <= rq1_next;
-      rq1_index <= 4'(slot_next - 5'(RQ1_FIRST % 28));
-      rq2_load <= rq2_next;
-      rq2_layer3 <= rq2_layer3_next;
-      rq2_index <= rq2_index_next;
-      out_logit_load <= logit_next;
-      out_write <= due(slot_next, frames_next, OUT_WRITE, OUT_WRITE);
+      w_rd_en <= read_next;
+      if (read_next) begin
+        w_rd_addr <= word_next;
+      end
     end
   end
 
-  // Twins of the events above for the gates that they open, reset open.
-  always_ff @(posedge clk_run) begin
+  always_ff @(posedge clk_layer1) begin
     if (rst) begin
+      w_layer1 <= 1'b0;
+    end else begin
+      w_layer1 <= layer1_next;
+    end
+  end
+
+  // Gate twins of the events, reset open.
+  always_ff @(posedge clk_rq1) begin
+    if (rst) begin
+      rq1_load <= 1'b0;
+      rq1_index <= 4'd0;
       rq1_gate <= 1'b1;
+    end else begin
+      rq1_load <= rq1_next;
+      rq1_gate <= rq1_next;
+      if (rq1_next) begin
+        rq1_index <= 4'(slot_next - 5'(RQ1_FIRST % 28));
+      end
+    end
+  end
+
+  always_ff @(posedge clk_layer23) begin
+    if (rst) begin
+      w_layer2 <= 1'b0;
+      w_layer3 <= 1'b0;
+      rq2_load <= 1'b0;
+      rq2_layer3 <= 1'b0;
+      rq2_index <= 4'd0;
       rq2_gate <= 1'b1;
+    end else begin
+      w_layer2 <= layer2_next;
+      w_layer3 <= layer3_next;
+      rq2_load <= rq2_next;
+      rq2_gate <= rq2_next;
+      if (rq2_next) begin
+        rq2_layer3 <= rq2_layer3_next;
+        rq2_index <= rq2_index_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_output) begin
+    if (rst) begin
+      out_logit_load <= 1'b0;
+      out_write <= 1'b0;
       out_meta_gate <= 1'b1;
       out_dy_gate <= 1'b1;
       out_log_var_gate <= 1'b1;
       out_logit_gate <= 1'b1;
     end else begin
-      rq1_gate <= rq1_next;
-      rq2_gate <= rq2_next;
+      out_logit_load <= logit_next;
+      out_write <= due(slot_next, frames_next, OUT_WRITE, OUT_WRITE);
       out_meta_gate <= meta_next;
       out_dy_gate <= dy_next;
       out_log_var_gate <= log_var_next;
