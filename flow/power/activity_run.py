@@ -75,15 +75,39 @@ if again[:2] != (bench_start, bench_end):
 from_ps = round(from_ns * 1000)
 to_ps = round(to_ns * 1000)
 changes = 0
+
+# Identifiers that begin with '#' are read as time stamps by the timer's VCD
+# reader, so they are given new ones.
+def renamed(code):
+    return renames.get(code, code)
+
+renames = {}
+codes = set()
+header = []
 with open(raw_vcd) as source, open(out_dir / f"{args.name}.vcd", "w") as target:
     for line in source:
-        target.write(line)
+        header.append(line)
         if line.startswith("$timescale") and "1ps" not in line:
             fail(f"unexpected VCD time scale: {line.strip()}")
+        fields = line.split()
+        if fields[:1] == ["$var"] and len(fields) >= 5:
+            codes.add(fields[3])
         if line.startswith("$enddefinitions"):
             break
     else:
         fail(f"{raw_vcd} has no header")
+    for code in sorted(code for code in codes if code.startswith("#")):
+        new_code = "~" + code[1:]
+        while new_code in codes:
+            new_code = "~" + new_code
+        codes.add(new_code)
+        renames[code] = new_code
+    for line in header:
+        fields = line.split()
+        if renames and fields[:1] == ["$var"] and len(fields) >= 5 and fields[3] in renames:
+            fields[3] = renames[fields[3]]
+            line = " ".join(fields) + "\n"
+        target.write(line)
     for line in source:
         if line.startswith("#"):
             stamp = int(line[1:])
@@ -93,6 +117,12 @@ with open(raw_vcd) as source, open(out_dir / f"{args.name}.vcd", "w") as target:
                 break
             target.write(f"#{stamp - from_ps}\n")
         else:
+            if renames:
+                if line[0] in "bBrR":
+                    value, _, code = line.rstrip("\n").partition(" ")
+                    line = f"{value} {renamed(code)}\n"
+                elif line[0] in "01xXzZ":
+                    line = f"{line[0]}{renamed(line[1:].rstrip())}\n"
             target.write(line)
             changes += 1
     else:
