@@ -263,8 +263,9 @@ reset, or none. No flop has an asynchronous reset, because ASAP7 has no scan
 flop with one. Every clock-gate enable flop resets to open, so every gated
 flop is clocked while its reset is active (review finding R6). The minimum
 reset lengths are in the interface note: 8 ``clk`` cycles for ``rst_n`` and 4
-``ctl_clk`` cycles for ``ctl_rst_n``. They cover the synchronizer (2 cycles),
-the enable flop (1) and one gated edge (1), with margin.
+``ctl_clk`` cycles for ``ctl_rst_n``. In the core they cover the
+synchronizer (2 cycles), the chain of three enable flops that open the run
+gate and then the stage gates (3) and one gated edge (1), 6 cycles in all.
 
 A core reset alone empties the queue, the tags and the pipeline, lowers
 ``match_in_ready`` and withdraws any offered result, and the registers keep
@@ -598,4 +599,22 @@ the RTL, and the sign-off configuration holds it as a goal on the die area.
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No RTL file has changed since the freeze.
+Each change below was made for the reason given, and its commit message
+names the same reason.
+
+- The sequencer gates the correlation and layer 1, the layer 1
+  requantizer, layers 2 and 3, and the output stage with four clock gates
+  that open only in frames holding a match at that stage. Each enable is
+  one flop on the run clock. The requantizer indices and the weight address
+  hold between their events. Reason: quarter-rate power was 43.1% of full
+  rate against at most 40% (run r09), because the core's control flops and
+  capture multiplexers were active in every frame (run r11).
+- The AXI reader's data register takes the error mask and the idle zeros
+  one cycle ahead, and the beat word is a register, so the tile SRAMs'
+  write data and beat address leave flops without a gate. Reason: one
+  response-error flop gated all 256 data bits through a hold-buffered tree
+  and missed setup at SS by 23.5 ps (run r09; run r12).
+
+Synthesis also changed after the freeze (run r18): register arrays are mapped
+to flops before the coarse pass and state encodings are kept, so that the
+RTL comparison pairs registers by name. The RTL did not change for it.
