@@ -189,10 +189,32 @@ signoff-run: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	  tail -1 $(LOGS)/signoff.log | grep -q "^SIGNOFF \(PASS\|OPEN\)"
 
 # CONTINUOUS INTEGRATION
-# The bench with its mutants, the flow through global placement with its
-# checks, the early sign-off run on the placed database, and the floorplan
-# and scan targets.
-ci: ci-function ci-flow ci-early ci-floorplan
+# The bench with its mutants and coverage, the flow through global placement
+# with its checks, the early sign-off run on the placed database, and the
+# floorplan and scan targets. Every part runs even when another fails.
+#
+# The function checks need no layout, so they run beside the layout parts,
+# and the two lanes share NUM_THREADS. The layout lane is mostly serial
+# (global placement keeps little more than one thread busy), so it gets a
+# quarter of the threads and the function checks get the rest. Once the
+# function lane ends, its job slot lets two layout parts run at once. With a
+# single thread the lanes run one after the other.
+CI_FLOW_THREADS := $(shell threads=$$(( $(NUM_THREADS) / 4 )); echo $$(( threads > 0 ? threads : 1 )))
+CI_FUNCTION_THREADS := $(shell threads=$$(( $(NUM_THREADS) - $(CI_FLOW_THREADS) )); echo $$(( threads > 0 ? threads : 1 )))
+CI_LANES := $(shell [ $(NUM_THREADS) -gt 1 ] && echo 2 || echo 1)
+
+.PHONY: ci-function-lane ci-layout-lane
+
+ci:
+	@$(MAKE) --no-print-directory -k -j $(CI_LANES) --output-sync=line ci-function-lane ci-layout-lane \
+	  || { echo "ci: a part failed, see the lines above"; exit 1; }
+	@echo "ci: every part passed"
+
+ci-function-lane:
+	@$(MAKE) --no-print-directory ci-function NUM_THREADS=$(CI_FUNCTION_THREADS)
+
+ci-layout-lane:
+	@$(MAKE) --no-print-directory ci-flow ci-early ci-floorplan NUM_THREADS=$(CI_FLOW_THREADS)
 
 ci-function:
 	signoff run signoff/krh.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/function

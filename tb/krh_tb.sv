@@ -1512,6 +1512,40 @@ module krh_tb;
     wait_drained(total * 1500 + 40000, "random");
   endtask
 
+  // TEST PROCESSES
+  // Each test runs in a process of its own, because Verilator compiles one
+  // process into one function. With every test called from the main process,
+  // that function had 97,000 lines and took seven minutes to compile.
+  localparam string TEST_NAMES [12] = '{"full_rate", "quarter_rate", "idle", "bursts", "pair_switch", "backpressure",
+                                        "stop_restart", "core_reset", "ctl_reset", "both_resets", "edges", "random"};
+
+  event test_start;
+  event test_end;
+
+`define KRH_TB_TEST(NAME) \
+  initial begin \
+    @(test_start); \
+    if (test == `"NAME`") begin \
+      test_``NAME(); \
+      ->test_end; \
+    end \
+  end
+
+  `KRH_TB_TEST(full_rate)
+  `KRH_TB_TEST(quarter_rate)
+  `KRH_TB_TEST(idle)
+  `KRH_TB_TEST(bursts)
+  `KRH_TB_TEST(pair_switch)
+  `KRH_TB_TEST(backpressure)
+  `KRH_TB_TEST(stop_restart)
+  `KRH_TB_TEST(core_reset)
+  `KRH_TB_TEST(ctl_reset)
+  `KRH_TB_TEST(both_resets)
+  `KRH_TB_TEST(edges)
+  `KRH_TB_TEST(random)
+
+`undef KRH_TB_TEST
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -1541,21 +1575,12 @@ module krh_tb;
     ctl_rst_n = 1'b1;
     repeat (4) @(core_drive);
 
-    case (test)
-      "full_rate":    test_full_rate();
-      "quarter_rate": test_quarter_rate();
-      "idle":         test_idle();
-      "bursts":       test_bursts();
-      "pair_switch":  test_pair_switch();
-      "backpressure": test_backpressure();
-      "stop_restart": test_stop_restart();
-      "core_reset":   test_core_reset();
-      "ctl_reset":    test_ctl_reset();
-      "both_resets":  test_both_resets();
-      "edges":        test_edges();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    if (test inside {TEST_NAMES}) begin
+      ->test_start;
+      @(test_end);
+    end else begin
+      fail($sformatf("unknown test %s", test));
+    end
 
     wait_cycles(50);
     if (u_source.waiting() != 0 || match_in_valid) fail($sformatf("%0d matches never accepted", u_source.waiting()));
