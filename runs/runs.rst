@@ -117,3 +117,63 @@ record gives the tool's own lines.
      -
      - all four parts pass in 42 minutes
      - r10_ci.rst
+   * - r11
+     - f6f3060
+     - power runs on the placed netlist after stage gating
+     - -14.30 (placement)
+     - -33.44
+     - not judged (no tree)
+     - not run
+     - not run
+     - idle 8.7%, quarter rate 39.1%, gated 98.7%
+     - r11_power_gating.rst
+   * - r12
+     - 44352eb
+     - placement after registering the tile write data
+     - -50.5 (placement; wd_in +373.7)
+     - -401
+     - not judged (no tree)
+     - not run
+     - not run
+     - 70,410 cells at synthesis
+     - r12_tile_write_path.rst
+   * - r15
+     - 800a234
+     - bench split into processes, CI lanes side by side
+     -
+     -
+     -
+     -
+     -
+     - CI 18.1 minutes at 3 threads, all parts pass
+     - r15_bench_and_ci.rst
+   * - r16
+     - 5e57f99
+     - placement by unit, trial fence for the tile gather
+     - -42.44 with the fence (placement)
+     - -944
+     - not judged
+     - not run
+     - not run
+     - HPWL +4.3% with the fence; no guide taken
+     - r16_floorplan.rst
+   * - r17
+     - c68af5a
+     - power grid: cause of the VSS drop
+     -
+     -
+     -
+     -
+     -
+     - VSS rails under the tile row had 5 via stacks against 26
+     - r17_grid.rst
+   * - r18
+     - 8218bd9
+     - synthesis with register arrays mapped first, rtl check
+     -
+     -
+     -
+     -
+     -
+     - rtl: every register pairs; 70,658 cells
+     - r18_rtl_register_names.rst
