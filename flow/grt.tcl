@@ -18,15 +18,19 @@ if {[file exists $reports/5_grt_congestion.rpt] && [file size $reports/5_grt_con
 }
 
 # REPAIR
+# Repair skips nets under case analysis, so scan_en is left free for each
+# repair and held low again afterwards.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
