@@ -177,3 +177,13 @@ record gives the tool's own lines.
      -
      - rtl: every register pairs; 70,658 cells
      - r18_rtl_register_names.rst
+   * - r13
+     - e2fbee5
+     - clock trees with leaves by their registers, SRAM pin buffers, scan-enable tree (r09 placement)
+     - -14.74 (after the tree)
+     - see record
+     - +7.93 ps (stage report)
+     - none (trial r13a)
+     - not run
+     - clock-pin slew 36.2 ps at TT, none above 50 ps; scan-enable slew 0.102 ns
+     - r13_clock_and_scan_enable.rst
