@@ -231,6 +231,9 @@ clean:
 
 FORCE:
 
+# The ECO stage is not in the chain yet: its incremental routing stops in the
+# router's write-back (run r14), so the final stage reads the routed database.
+include flow/eco.mk
 include flow/power.mk
 include flow/checks.mk
 include flow/final.mk

@@ -187,3 +187,13 @@ record gives the tool's own lines.
      - not run
      - clock-pin slew 36.2 ps at TT, none above 50 ps; scan-enable slew 0.102 ns
      - r13_clock_and_scan_enable.rst
+   * - r14
+     - (this commit)
+     - ECO on r09's routed database with extracted parasitics
+     - +5.10 predicted after repair (-23.51 before)
+     - see record
+     - +9.24 ps SS, +5.07 ps FF predicted
+     - not run
+     - incremental routing reached 0 violations, then the router crashed in its write-back
+     - 15 resized cells, 49 hold buffers
+     - r14_eco.rst
