@@ -188,7 +188,7 @@ record gives the tool's own lines.
      - clock-pin slew 36.2 ps at TT, none above 50 ps; scan-enable slew 0.102 ns
      - r13_clock_and_scan_enable.rst
    * - r14
-     - (this commit)
+     - 0814112
      - ECO on r09's routed database with extracted parasitics
      - +5.10 predicted after repair (-23.51 before)
      - see record
