@@ -197,3 +197,13 @@ record gives the tool's own lines.
      - incremental routing reached 0 violations, then the router crashed in its write-back
      - 15 resized cells, 49 hold buffers
      - r14_eco.rst
+   * - r19
+     - e2fbee5
+     - new netlist from a clean clone through detailed routing
+     - -30.74 (global routing)
+     - see record
+     - +2.79 ps (global routing)
+     - none
+     - 0 router violations
+     - 20,144 um2 at placement
+     - r19_closing_layout.rst
