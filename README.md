@@ -15,6 +15,18 @@ once on it. It is **not signed off**: that run ended in SIGNOFF FAIL, with
 Every miss is now listed in signoff/pending with its figure. The RTL is frozen
 (see the specification, *RTL freeze*).
 
+Since run r09 the RTL and flow have changed after the freeze (see the
+specification, *RTL freeze*): four stage clock gates for quarter-rate power
+(39.1% at placement, run r11), registered tile write data (run r12), register
+arrays mapped before synthesis so that the `rtl` check pairs every register
+(run r18), clock leaves beside their registers with a buffer at each SRAM
+clock pin and a planned scan-enable tree (run r13), and a new SRAM grid halo
+(run r17). The new netlist has been laid out from a clean clone through
+detailed routing with 0 violations (run r19), but the final stage and the
+whole sign-off have not run on it yet, so the table below still gives the
+figures of run r09. The ECO stage (`make eco`, run r14) is outside the chain,
+because its incremental routing crashes in the router's write-back.
+
 ## Targets and measured results
 
 Figures from the whole sign-off run of run r09 (commit ea4d098) unless a
@@ -115,10 +127,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
 `build/` holds every result. Each stage reruns when the content of its
-inputs changes. On a clean clone with an empty HOME, `.ci/run` passed in
-42 minutes on 4 threads while the whole flow ran beside it (run r10), above
-the 20-minute aim. Most of it is the bench build with its mutants and
-coverage.
+inputs changes. `make ci` runs the function checks and the layout parts
+side by side; it took 18.1 minutes at 3 threads (run r15).
 
 ## Own checks
 
