@@ -30,3 +30,10 @@ were not run on this layout in this session.
 Not run: fill, GDS, sign-off, power runs, scan flush, reset simulation and
 views on this layout. The setup, clock-slew and scan-enable fixes of runs
 r12 and r13 are therefore not confirmed after routing.
+
+Picture of the routed database: doc/images/krh_route_r19.png, made by
+flow/picture.py from build/krh/5_route.odb of this run. Router lines::
+
+    Completing 100% with 0 violations.
+    Total number of vias = 798006.
+    elapsed time = 00:57:35, memory = 25632.07 (MB), peak = 28558.70 (MB)

@@ -24,7 +24,7 @@ clock pin and a planned scan-enable tree (run r13), and a new SRAM grid halo
 (run r17). The new netlist has been laid out from a clean clone through
 detailed routing with 0 violations (run r19), but the final stage and the
 whole sign-off have not run on it yet, so the table below still gives the
-figures of run r09. The ECO stage (`make eco`, run r14) is outside the chain,
+figures of run r09 (commit ea4d098); the routed picture of r19 is doc/images/krh_route_r19.png. The ECO stage (`make eco`, run r14) is outside the chain,
 because its incremental routing crashes in the router's write-back.
 
 ## Targets and measured results
