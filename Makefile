@@ -231,8 +231,7 @@ clean:
 
 FORCE:
 
-# The ECO stage is not in the chain yet: its incremental routing stops in the
-# router's write-back (run r14), so the final stage reads the routed database.
+# The ECO stage follows routing, and the final stage reads its database.
 include flow/eco.mk
 include flow/power.mk
 include flow/checks.mk

@@ -1,7 +1,9 @@
 # ECO
-# Timing repair on the routed database with extracted parasitics, placement
-# of the new cells and incremental routing. A second session extracts the
-# new wires and reports the slack.
+# On the routed database with extracted parasitics: the control tree is
+# matched to the core tree again, and slew, setup and hold are repaired; the
+# new cells are placed and the design is routed again from its guides. A
+# second session extracts the new wires and reports the slack. The final
+# stage reads the result.
 .PHONY: eco
 
 RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules

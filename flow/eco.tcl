@@ -117,15 +117,87 @@ proc connections {net} {
 }
 
 set nets_before {}
+set wiring_before {}
 foreach net [signal_nets $block] {
   dict set nets_before [$net getName] [connections $net]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set wiring_before [$net getName] [$wire length]
+  }
 }
+
+# Global routing records the nets that every edit below touches.
+global_route -start_incremental
+
+# CONTROL TREE MATCH
+# The clock tree stage pads the control root until the two trees' mean
+# arrivals at the registers match (specification, Clocks, resets and modes;
+# review case R12), on estimated wires. Extracted, the core tree arrives
+# earlier than estimated: on run r20 the control tree came 39.0 ps after the
+# core tree at SS and 6.0 ps after it at FF. Here the pad next to the port
+# is removed while the control tree is more than 10 ps late at SS, and the
+# pad then next to the port gets the size with the smallest larger gap of
+# SS and FF. Nets whose pins change are routed again below.
+proc arrival_gap {corner} {
+  expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival ctl_clk $corner]}
+}
+proc port_pad {block} {
+  foreach iterm [[[$block findBTerm ctl_clk] getNet] getITerms] {
+    if {[string match ctl_clk_pad* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc report_line {line} {
+  puts $line
+  set file [open $::summary a]
+  puts $file $line
+  close $file
+}
+report_line [format "control tree before matching: core minus control %.1f ps at SS, %.1f ps at FF" \
+  [arrival_gap slow] [arrival_gap fast]]
+set removed_pads 0
+while {[arrival_gap slow] < -10.0} {
+  set pad [port_pad $block]
+  if {$pad eq "NULL" || [llength [get_cells ctl_clk_pad*]] < 2} {
+    break
+  }
+  set name [$pad getName]
+  if {[llength [get_cells $name]] != 1} {
+    error "eco: pad $name is not a single instance"
+  }
+  remove_buffers $name
+  incr removed_pads
+}
+set pad [port_pad $block]
+if {$pad ne "NULL"} {
+  set best_master [$pad getMaster]
+  set best_gap [expr {max(abs([arrival_gap slow]), abs([arrival_gap fast]))}]
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$::env(PRIMARY_TAG)]
+    $pad swapMaster $master
+    set gap [expr {max(abs([arrival_gap slow]), abs([arrival_gap fast]))}]
+    if {$gap < $best_gap} {
+      set best_master $master
+      set best_gap $gap
+    }
+  }
+  $pad swapMaster $best_master
+}
+report_line [format "control tree after removing %d pads, the port pad %s: core minus control %.1f ps at SS, %.1f ps at FF" \
+  $removed_pads [expr {$pad eq "NULL" ? "none" : [[$pad getMaster] getName]}] [arrival_gap slow] [arrival_gap fast]]
+
+# SLEW REPAIR
+# Data pins over the slew limit on extracted wires (run r20: two NoC output
+# registers at SS) get their drivers resized or buffered.
+repair_design
+slack_table "slew repaired, func"
 
 # SETUP REPAIR
 # Cells are only resized or swapped to a faster threshold. Buffering moves
 # build their trees from the global routes, which the routed database holds
 # only as guides, and stop with RSZ-0074.
-global_route -start_incremental
 set setup_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
@@ -210,6 +282,12 @@ if {[file exists $reports/5_eco_congestion.rpt] && [file size $reports/5_eco_con
   error "eco: incremental global routing left overflow, see $reports/5_eco_congestion.rpt"
 }
 
+# DETAILED ROUTE
+# The router assigns tracks to every net again from its guides, so this is
+# a full detailed route at the cost of the routing stage (run r21). It may
+# stop with DRT-1231 (a pin without an access point) on a net
+# that the ECO did not touch; that net then loses its wires too and the
+# router runs again, at most three times.
 # The router writes the report even when it is empty, so a missing report
 # means that routing did not finish.
 proc router_violations {report} {
@@ -222,160 +300,51 @@ proc router_violations {report} {
   return $count
 }
 
-# HELD WIRES
-# The router would route the whole block again from the guides, and a
-# routed net without guides still costs it as much as a full pass (over
-# 30 GB at 4 threads). Every net that keeps its wires is therefore made a
-# special net for the router, with its shapes copied as special wires, so
-# that it sees them as fixed metal and routes only the other nets. The
-# router deletes the wires of special nets, so each held net's own wire is
-# detached while it runs and attached again afterwards. Guides on a special
-# net stop the router (DRT-0053), so a held net's guides are cleared.
-proc wire_shapes {wire} {
-  set shapes {}
-  set path_iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set step [odb::dbWirePathShape]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $step]} {
-      set shape [odb::dbWirePathShape_shape_get $step]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $step]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list $via [$via getBottomLayer] [$point x] [$point y] {*}$box]
-      } else {
-        set layer [$shape getTechLayer]
-        lappend shapes [list $layer $layer 0 0 {*}$box]
-      }
-    }
-  }
-  return $shapes
-}
-
-# Held metal on M1 or M2 over a new or changed cell left shorts against
-# the cell's pin access that no iteration could clear (run r14). Nets with
-# such metal within 0.3 um of those cells are routed again from their
-# guides instead of being held.
-set units [$block getDbUnitsPerMicron]
-set margin [expr {round(0.3 * $units)}]
-set bin [expr {10 * $units}]
-set eco_areas {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name]} {
-    lassign [dict get $cells $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-  }
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  lassign $area x0 y0 x1 y1
-  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-      dict lappend eco_areas "$i $j" $area
-    }
-  }
-}
-
-proc over_eco_cell {shapes} {
-  foreach shape $shapes {
-    lassign $shape object layer x y x0 y0 x1 y1
-    if {[$layer getName] ni {M1 M2}} {
-      continue
-    }
-    for {set i [expr {$x0 / $::bin}]} {$i <= $x1 / $::bin} {incr i} {
-      for {set j [expr {$y0 / $::bin}]} {$j <= $y1 / $::bin} {incr j} {
-        if {![dict exists $::eco_areas "$i $j"]} {
-          continue
-        }
-        foreach area [dict get $::eco_areas "$i $j"] {
-          lassign $area a0 b0 a1 b1
-          if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set held_nets {}
-set held_length 0
-set released_nets 0
-foreach net [signal_nets $block] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set shapes [wire_shapes $wire]
-  if {[over_eco_cell $shapes]} {
-    odb::dbWire_destroy $wire
-    incr released_nets
-    continue
-  }
-  $net clearGuides
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    lassign $shape object layer x y x0 y0 x1 y1
-    if {$object eq $layer} {
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-    } else {
-      odb::dbSBox_create $swire $object $x $y NONE
-    }
-  }
-  $net setSpecial
-  $wire detach
-  lappend held_nets [list $net $wire]
-  incr held_length [$wire length]
-}
-set open_nets 0
-foreach net [signal_nets $block] {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr open_nets
-  }
-}
-
-# DETAILED ROUTE
 set drc_report $reports/5_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+set rounds 0
+while 1 {
+  incr rounds
+  file delete -force $drc_report
+  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1} message]} {
+    break
+  }
+  if {$rounds >= 3 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
+    write_db $build/5_eco_failed.odb
+    error "eco: detailed routing stopped in round $rounds: $message"
+  }
+  set inst [$block findInst $inst_name]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    write_db $build/5_eco_failed.odb
+    error "eco: detailed routing stopped on $inst_name/$pin_name, whose net has no wire to release: $message"
+  }
+  puts "eco: round $rounds stopped on $inst_name/$pin_name; net [$net getName] is routed again"
+  odb::dbWire_destroy [$net getWire]
+  dict set touched [$net getName] $net
+}
 set violations [router_violations $drc_report]
 
-foreach held $held_nets {
-  lassign $held net wire
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
-
 # ANTENNAS
-# A repair here would need another held routing pass, so a violation on
-# the new wires fails the stage instead.
+# A repair here would need another routing pass, so a violation on the new
+# wires fails the stage instead.
 set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.txt]
 
 # RESULT
-set length_after 0
-foreach held $held_nets {
-  set wire [[lindex $held 0] getWire]
-  if {$wire ne "NULL"} {
-    incr length_after [$wire length]
+set rerouted_untouched 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $touched $name] || ![dict exists $wiring_before $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$wire length] != [dict get $wiring_before $name]} {
+    incr rerouted_untouched
   }
 }
 set file [open $summary a]
 foreach line [list \
-  "nets routed by the ECO: $open_nets, of which $released_nets had metal over the new or changed cells" \
-  [format "wiring of the other [llength $held_nets] nets: %.1f um before, %.1f um after" \
-    [expr {double($held_length) / $units}] [expr {double($length_after) / $units}]] \
+  "router rounds: $rounds; nets routed again: [dict size $touched]" \
+  "untouched nets whose wire length the router changed: $rerouted_untouched" \
   "router violations: $violations" \
   "nets with antenna violations: $antenna_nets"] {
   puts $line
@@ -389,10 +358,6 @@ if {$violations} {
 if {$antenna_nets} {
   write_db $build/5_eco_failed.odb
   error "eco: $antenna_nets nets break the antenna rules, see $reports/5_eco_antennas.txt"
-}
-if {$length_after != $held_length} {
-  write_db $build/5_eco_failed.odb
-  error "eco: the router changed wires that it was to leave alone"
 }
 if {![design_is_routed]} {
   write_db $build/5_eco_failed.odb
