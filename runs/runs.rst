@@ -207,3 +207,13 @@ record gives the tool's own lines.
      - 0 router violations
      - 20,144 um2 at placement
      - r19_closing_layout.rst
+   * - r20
+     - 6794fe4
+     - whole sign-off on the r19 layout (continued from its routed database)
+     - -32.03 (sign-off)
+     - -41.2
+     - -21.92 ps SS, -15.90 ps FF (110 endpoints)
+     - none
+     - 0 violations; drc, lvs and routing checks pass
+     - 10,517 um2 of cells; 65,967 cells
+     - r20_signoff_new_layout.rst
