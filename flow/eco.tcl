@@ -135,9 +135,11 @@ global_route -start_incremental
 # review case R12), on estimated wires. Extracted, the core tree arrives
 # earlier than estimated: on run r20 the control tree came 39.0 ps after the
 # core tree at SS and 6.0 ps after it at FF. Here the pad next to the port
-# is removed while the control tree is more than 10 ps late at SS, and the
+# is removed while the control tree is more than 20 ps late at SS, and the
 # pad then next to the port gets the size with the smallest larger gap of
-# SS and FF. Nets whose pins change are routed again below.
+# SS and FF. A pad moves the gap by about 20 ps at SS, so a threshold of
+# 10 ps removed two pads and left 21.5 ps at FF (run r21). Nets whose pins
+# change are routed again below.
 proc arrival_gap {corner} {
   expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival ctl_clk $corner]}
 }
@@ -158,7 +160,7 @@ proc report_line {line} {
 report_line [format "control tree before matching: core minus control %.1f ps at SS, %.1f ps at FF" \
   [arrival_gap slow] [arrival_gap fast]]
 set removed_pads 0
-while {[arrival_gap slow] < -10.0} {
+while {[arrival_gap slow] < -20.0} {
   set pad [port_pad $block]
   if {$pad eq "NULL" || [llength [get_cells ctl_clk_pad*]] < 2} {
     break
