@@ -262,15 +262,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Every signal net loses its wires and keeps its guides. With the untouched
+# nets' wires kept, the router still routed every net from its guides, over
+# the old wires, and reached two million violations in its first iteration
+# (run r21).
 set unwired 0
-dict for {name net} $touched {
+set length_before 0
+foreach net [signal_nets $block] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    incr length_before [$wire length]
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-set line "ECO cells: $new_cells new, $changed_cells resized or moved; nets: [dict size $touched] touched, $unwired unwired"
+set line "ECO cells: $new_cells new, $changed_cells resized or moved; nets: [dict size $touched] touched; $unwired nets unwired"
 puts $line
 set file [open $summary a]
 puts $file $line
@@ -285,11 +291,7 @@ if {[file exists $reports/5_eco_congestion.rpt] && [file size $reports/5_eco_con
 }
 
 # DETAILED ROUTE
-# The router assigns tracks to every net again from its guides, so this is
-# a full detailed route at the cost of the routing stage (run r21). It may
-# stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO did not touch; that net then loses its wires too and the
-# router runs again, at most three times.
+# A full detailed route from the guides, with the routing stage's settings.
 # The router writes the report even when it is empty, so a missing report
 # means that routing did not finish.
 proc router_violations {report} {
@@ -303,27 +305,8 @@ proc router_violations {report} {
 }
 
 set drc_report $reports/5_eco_drc.rpt
-set rounds 0
-while 1 {
-  incr rounds
-  file delete -force $drc_report
-  if {![catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1} message]} {
-    break
-  }
-  if {$rounds >= 3 || ![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name pin_name]} {
-    write_db $build/5_eco_failed.odb
-    error "eco: detailed routing stopped in round $rounds: $message"
-  }
-  set inst [$block findInst $inst_name]
-  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    write_db $build/5_eco_failed.odb
-    error "eco: detailed routing stopped on $inst_name/$pin_name, whose net has no wire to release: $message"
-  }
-  puts "eco: round $rounds stopped on $inst_name/$pin_name; net [$net getName] is routed again"
-  odb::dbWire_destroy [$net getWire]
-  dict set touched [$net getName] $net
-}
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 set violations [router_violations $drc_report]
 
 # ANTENNAS
@@ -332,21 +315,18 @@ set violations [router_violations $drc_report]
 set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.txt]
 
 # RESULT
-set rerouted_untouched 0
+set length_after 0
 foreach net [signal_nets $block] {
-  set name [$net getName]
-  if {[dict exists $touched $name] || ![dict exists $wiring_before $name]} {
-    continue
-  }
   set wire [$net getWire]
-  if {$wire eq "NULL" || [$wire length] != [dict get $wiring_before $name]} {
-    incr rerouted_untouched
+  if {$wire ne "NULL"} {
+    incr length_after [$wire length]
   }
 }
+set units [$block getDbUnitsPerMicron]
 set file [open $summary a]
 foreach line [list \
-  "router rounds: $rounds; nets routed again: [dict size $touched]" \
-  "untouched nets whose wire length the router changed: $rerouted_untouched" \
+  [format "signal wire length: %.1f um before the ECO, %.1f um after" \
+    [expr {double($length_before) / $units}] [expr {double($length_after) / $units}]] \
   "router violations: $violations" \
   "nets with antenna violations: $antenna_nets"] {
   puts $line
