@@ -139,4 +139,4 @@ r09 leave signoff/pending.
 The ECO's repair step on this database (first attempt, 4 threads) predicted
 setup +5.56 ps and hold +6.93 ps at SS and +5.00 ps at FF, with 252 hold
 buffers, 2 slew buffers and 2 resized cells. Its detailed route was stopped
-by us after 10% of the first iteration, to free memory for the clean run.
+after 10% of the first iteration, to free memory for the clean run.

@@ -217,3 +217,13 @@ record gives the tool's own lines.
      - 0 violations; drc, lvs and routing checks pass
      - 10,517 um2 of cells; 65,967 cells
      - r20_signoff_new_layout.rst
+   * - r21
+     - 4486278 to 5d57099
+     - ECO trials on the r19 routed database (repair step; no detailed route finished)
+     - +5.84 predicted after repair (-32.03 at sign-off before)
+     - see record
+     - +6.93 ps SS, +5.00 ps FF predicted
+     - none
+     - not reached
+     - 256 new cells, 2 resized
+     - r21_eco_trials.rst
