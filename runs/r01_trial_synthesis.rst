@@ -56,7 +56,7 @@ From the counts above, 16 lanes would remove 16 lanes of 666 cells and leave
 about 62,000 cells, and 48 would add as many, about 83,000. These two figures
 are estimates from the per-lane count, not syntheses.
 
-We keep ``LANES`` = 32. It is the value nearest the planned size among those
+``LANES`` stays at 32. It is the value nearest the planned size among those
 that meet the specification's throughput of 28 cycles per match, which is a
 locked goal: 16 lanes run the three layers in turn, about 48 cycles per
 match. No logic was added or removed to reach a size. The planned size was

@@ -85,8 +85,8 @@ The pass-through registers sit on 38 leaves of their own, 2 to 16 flops
 each, no leaf spanning more than 27 um (review finding R11). Global routing
 reported no overflow; the stage fails on any. Hold repair left 7,480
 buffers in the database after global routing: 2,962 of them end on a scan
-input, 266 on an SRAM input and the rest on functional data inputs. We have
-not yet tried a smaller hold margin or clustering the chains by leaf.
+input, 266 on an SRAM input and the rest on functional data inputs. A smaller
+hold margin or clustering the chains by leaf has not been tried yet.
 
 Not checked here: clock-pin slew and the clock checks of sign-off, which
 need the routed and extracted layout (run r09).

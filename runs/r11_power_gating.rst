@@ -220,7 +220,7 @@ After the change::
 
 Every unit of the core now runs at 33% to 37% of its full-rate power. The
 sequencer rose by 0.04 mW with its four new gates. The quarter-rate figure
-missed our own aim of 37%. With the floor held at 1.6 mW and the rest of the
+missed the closure's aim of 37%. With the floor held at 1.6 mW and the rest of the
 full-rate power scaled by 22.3 / 68, quarter rate cannot fall below about
 38.7% of full rate. A lower figure needs a lower floor (the root nets or the
 queue's input capture), which this change does not touch.

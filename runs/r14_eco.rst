@@ -4,7 +4,7 @@ r14: timing ECO on the routed database of run r09
 The ECO stage (flow/eco.tcl, flow/eco.mk) reads r09's ``5_route.odb``,
 extracts parasitics from the routed wires, repairs setup and hold, places
 the new cells with every other cell locked, routes the changed nets and
-reports the slack on a second extraction. We ran it eight times on a copy
+reports the slack on a second extraction. It ran eight times on a copy
 of r09's build folder with ``NUM_THREADS`` = 4, between 07:16 and 10:00.
 The repair and placement work. Detailed routing does not yet: the last run
 routed clean and then crashed while the router wrote its results back, so
@@ -14,8 +14,8 @@ were not run on an ECO result.
 Calibration
 -----------
 
-We extracted r09's ``5_route.odb`` with the platform's rules and via
-resistances and timed it in OpenROAD with the slow, typical and fast
+r09's ``5_route.odb`` was extracted with the platform's rules and via
+resistances and timed in OpenROAD with the slow, typical and fast
 corners loaded together. Sign-off's figures are those of the whole r09 run
 (``build/signoff/krh/report.json``). All figures are in ps, ``func`` mode.
 
@@ -122,7 +122,7 @@ The router visits the whole die however few nets are open.
        ``Signal 11`` in ``drt::io::Writer::updateDbAccessPoints``
      - 22 GB
 
-Runs 3, 4 and 6 were stopped by us because the machine ran short of memory.
+Runs 3, 4 and 6 were stopped because the machine ran short of memory.
 The router deletes the regular wires of special nets, so the stage detaches
 each held wire while it runs and attaches it again afterwards. A test on
 20 nets of r09's database showed all 81,888 wired nets intact after that.

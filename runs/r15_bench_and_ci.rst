@@ -31,7 +31,7 @@ All twelve runs pass, and ``test=full_rate`` still prints
 ``FIGURE cycles_per_match 28.00``. A run with ``+test=bogus`` fails with
 ``BENCH FAIL: unknown test bogus``.
 
-On the final netlist of run r09 we built the new bench with the command line
+On the final netlist of run r09 the new bench was built with the command line
 of that run's gatesim and repeated its 48 runs (twelve tests, three random
 starts and all ones) from their ``.cmd`` files. All 48 end in
 ``BENCH PASS``, in 143 s on three jobs, after a build of 62 s.

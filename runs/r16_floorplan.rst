@@ -5,7 +5,7 @@ Review finding R10 asked for the correlator and the tile gather in the south
 band under the tile SRAMs' read pins. At placement the south band holds
 27.6% and the west part 51.2% (runs r03 and r09), and the correlator's clock
 leaf buffers stand up to 47 um from its flops. This record shows where each
-unit of run r09 was placed, and why we keep the floorplan as it is.
+unit of run r09 was placed, and why the floorplan stays as it is.
 
 Picture and figures
 -------------------
@@ -13,7 +13,7 @@ Picture and figures
 flow/units_picture.py reads a placed database, colours every cell by its
 unit, draws the SRAMs with their signal pins (read data in magenta), and
 prints the density of each region, the extent of each unit and the nets
-between parts. We ran it on the placed database of run r09 (commit ea4d098)::
+between parts. It ran on the placed database of run r09 (commit ea4d098)::
 
     openroad -python -exit -no_init -threads 3 flow/units_picture.py \
       build/krh/5_place.odb doc/images/krh_units_place.png
@@ -202,7 +202,7 @@ Trial of a placement guide
 
 OpenROAD offers no soft placement guide. A region (an OpenDB region with a
 group of instances) is a fence in both placers: global placement keeps the
-group inside it, and detailed placement keeps every other cell out (we tried
+group inside it, and detailed placement keeps every other cell out (tried with
 the suggested and the inclusive region types). A first test on r09's scan
 database put the correlator's 1,167 named flops in a region of x = 103.6 to
 200 um and y = 2.2 to 50.7 um. Global placement (without timing, stopped at
@@ -223,7 +223,7 @@ refused for that reason::
     [INFO GPL-0018] Movable instances area:        519.688 um^2
     [ERROR GPL-0301] Utilization 101.708 % exceeds 100%.
 
-We then fenced the tile gather into the empty lower part of the south band,
+A second test fenced the tile gather into the empty lower part of the south band,
 with a region of x = 102.5 to 224.6 um and y = 8.2 to 24.2 um (1,953 um2)
 that leaves the pass-through's south stage, the correlator and the
 correlation requantizer outside. The group held all 3,538 cells of the
@@ -293,7 +293,7 @@ inside its budget.
 Decision
 --------
 
-We keep the floorplan as it is and add no guide:
+The floorplan stays as it is, with no guide:
 
 - The correlator already sits under the read pins, 96% of it in the south
   band and the tile channels.

@@ -3,8 +3,8 @@ r17: why VSS drops further than VDD
 
 The static IR drop of run r09 was 0.98% on VDD and 1.76% on VSS against the
 specification's 2% per rail. The two rails are built by the same commands in
-flow/pdn.tcl, so we looked for the place where they differ. Nothing was
-rebuilt for this record. We read the sign-off IR report of run r09
+flow/pdn.tcl, so this record looks for the place where they differ. Nothing was
+rebuilt for this record. The sources read are the sign-off IR report of run r09
 (``build/signoff/krh/ir/VDD.log``, ``VSS.log`` and the node voltages beside
 them), the power grid of run r09 (``build/krh/3_pdn.odb``) and the SRAM LEF
 views, and made one trial of the grid on r09's floorplan.
@@ -134,7 +134,7 @@ macro. So the two rails differ only because of the halo edges.
 Trial of a smaller grid halo
 ----------------------------
 
-We ran flow/pdn.tcl on r09's floorplan with the SRAM grid's halo at 0.81 um
+flow/pdn.tcl was run on r09's floorplan with the SRAM grid's halo at 0.81 um
 (three rows) and left everything else unchanged. The core straps then reach
 the edge rails, and every one of them gets its stacks:
 
@@ -162,6 +162,6 @@ Not run
 -------
 
 The change is not in flow/pdn.tcl. It needs the whole flow and the sign-off
-IR check to give a figure, and we expect the VSS drop to come down to about
+IR check to give a figure; the expectation was for the VSS drop to come down to about
 the VDD figure (near 0.9 to 1.0%). The trial grid was not checked for DRC,
 in particular the new M5 strap ends 0.81 um from the SRAM edges.
