@@ -244,7 +244,10 @@ rising edges. The constraints create both on their ports and time every path
 between them as one core period. There are no synchronizers between them.
 The core tree is built first, and the control tree's root is padded so that
 the mean arrivals at the registers match within 20 ps at SS and at FF (review
-finding R12). The SRAM clock pins are taken off the tree while it is built
+finding R12). The estimated clock wires make the core tree look slower than
+it is once extracted, so the ECO stage after routing measures the two trees
+again on extracted wires, removes root pads while the control tree is more
+than 20 ps late at SS and sizes the pad next to the port. The SRAM clock pins are taken off the tree while it is built
 and then hang on the nearest leaf of the register tree, so they are not
 clocked ahead of the flops. The tree builder balances the gated branches
 coarsely, and buffers ahead of the early gates' clock pins bring their
@@ -618,3 +621,25 @@ names the same reason.
 Synthesis also changed after the freeze (run r18): register arrays are mapped
 to flops before the coarse pass and state encodings are kept, so that the
 RTL comparison pairs registers by name. The RTL did not change for it.
+
+The flow changed after the freeze as follows. None of these changes the RTL.
+
+- Clock tree stage (commit e2fbee5, run r13): each clock gate is moved to
+  the centre of its registers, leaf buffers are moved to their registers
+  and long leaves split, each SRAM clock pin gets a buffer of its own beside
+  the macro, and ``scan_en`` drives the test enables through a planned tree
+  that the repairs after it treat as free. Reason: 107 clock pins over the
+  60 ps slew limit at TT and 44 test-enable pins over the 0.32 ns data slew
+  limit at SS (run r09).
+- Power grid (commit c68af5a, run r17): the core M5 straps reach within
+  0.81 um of the SRAMs, so that the rail along each lower macro edge keeps
+  its via stacks. Reason: VSS dropped 1.76% against 0.98% on VDD (run r09).
+- ECO stage between routing and the final stage (commits 4486278, 244ea4d,
+  5d57099 and a2f1299, runs r20 and r21): on the routed database with
+  extracted wires, the control tree is matched to the core tree again by
+  removing or sizing its root pads, slew, setup and hold are repaired, and
+  the design is routed again from its guides. Reason: on extracted wires the
+  core tree arrived 39.0 ps before the control tree at SS, which broke
+  review finding R12 and caused the hold misses between the clocks, and
+  setup, hold and slew missed on paths that repair on estimated wires had
+  passed (run r20).
