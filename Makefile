@@ -231,7 +231,8 @@ clean:
 
 FORCE:
 
-# The ECO stage follows routing, and the final stage reads its database.
+# The ECO stage and its Vt trim follow routing, and the final stage reads the
+# trimmed database.
 include flow/eco.mk
 include flow/power.mk
 include flow/checks.mk

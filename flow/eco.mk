@@ -20,3 +20,20 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
 	  || { tail -20 $(LOGS)/5_eco.log; exit 1; }
 	ECO_STEP=report RCX_RULES=$(RCX_RULES) $(RUN_OPENROAD) flow/eco.tcl > $(LOGS)/5_eco_report.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/5_eco_report.log; exit 1; }
+
+# VT TRIM
+# On the routed ECO with extracted parasitics: low-threshold logic cells on
+# paths with less than 2 ps of hold slack become their regular-threshold
+# twins, of the same size and pin shapes, where setup keeps its margin. No
+# cell moves and no wire changes. The final stage reads the result.
+.PHONY: trim
+
+trim: $(BUILD)/5_trim.odb
+
+$(STAMPS)/trim.hash: | $(STAMPS)/.folders
+$(STAMPS)/trim.hash: $(BUILD)/5_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_eco.odb $(SDC_FILE) $(RCX_RULES) flow/corners.tcl flow/eco.tcl flow/trim.tcl
+
+$(BUILD)/5_trim.odb: $(STAMPS)/trim.hash
+	RCX_RULES=$(RCX_RULES) $(RUN_OPENROAD) flow/trim.tcl > $(LOGS)/5_trim.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/5_trim.log; exit 1; }

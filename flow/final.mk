@@ -4,7 +4,7 @@
 # database.
 .PHONY: final views
 
-FINAL_INPUT_DB ?= $(BUILD)/5_eco.odb
+FINAL_INPUT_DB ?= $(BUILD)/5_trim.odb
 FILL_MASTERS := FILLERxp5_ASAP7_75t FILLER_ASAP7_75t DECAPx1_ASAP7_75t DECAPx2_ASAP7_75t DECAPx4_ASAP7_75t DECAPx6_ASAP7_75t DECAPx10_ASAP7_75t
 FILL_CELLS := $(foreach vt,$(VT_LIST),$(addsuffix _$(call vt_tag,$(vt)),$(FILL_MASTERS)))
 CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)

@@ -1,0 +1,171 @@
+set build $::env(BUILD_DIR)
+set reports $::env(REPORTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set summary $reports/5_trim.txt
+
+# VT TRIM ON THE ROUTED ECO
+# The ECO stage routes every net again after its hold repair, and the new
+# wires can take a hold path past its margin: on run r22 one input path,
+# m_axi_rdata[248] to u_front.u_reader.beat_data[248]_reg/D, missed hold at
+# FF by 0.32 ps in sign-off after a 5 ps repair margin. Here each logic cell
+# of the low-threshold flavour on a path with less than the hold margin
+# below is swapped for its regular-threshold twin, which has the same size
+# and pin shapes, so that no cell moves and no wire changes. A swap stays
+# only where the setup slack through the cell at SS keeps the setup margin.
+
+# The extraction, the scan release and the slack table are the ECO stage's
+# own procedures, read from flow/eco.tcl, so that both stages judge on the
+# same wires and constraints.
+proc read_proc {file name} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nproc $name " $text]
+  if {$start < 0} {
+    error "trim: no procedure $name in $file"
+  }
+  set definition ""
+  foreach line [split [string range $text [expr {$start + 1}] end] \n] {
+    append definition $line \n
+    if {[info complete $definition]} {
+      break
+    }
+  }
+  uplevel #0 $definition
+}
+foreach name {extract_wires release_scan slack_table} {
+  read_proc flow/eco.tcl $name
+}
+
+set sdc_file $::env(SDC_FILE)
+set ::env(SDC_FILE) /dev/null
+
+read_db $build/5_eco.odb
+source flow/corners.tcl
+set block [ord::get_db_block]
+set file [open $summary w]
+close $file
+extract_wires $objects/5_trim.spef
+release_scan
+slack_table "routed ECO, func and shift"
+
+set hold_margin 2.0
+set setup_margin 5.0
+set tag_low "_ASAP7_75t_L"
+set tag_regular "_ASAP7_75t_R"
+
+proc pin_shapes {mterm} {
+  set boxes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      lappend boxes [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc same_shapes {low regular} {
+  if {[$low getWidth] != [$regular getWidth] || [$low getHeight] != [$regular getHeight]} {
+    return 0
+  }
+  foreach mterm [$low getMTerms] {
+    set twin [$regular findMTerm [$mterm getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    if {[lsort [pin_shapes $mterm]] ne [lsort [pin_shapes $twin]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc setup_slack_through {pin} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -through $pin] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+set swapped {}
+set refused {}
+for {set round 0} {$round < 5} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {![llength $paths]} {
+    break
+  }
+  # The cells are collected before any swap, since a swap updates the
+  # timing and leaves the paths found before it stale.
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set low [get_property $cell ref_name]
+      # Registers, latches and clock gates keep their flavour.
+      if {![string match *$tag_low $low] || [dict exists $swapped $name] || [dict exists $refused $name]
+          || [dict exists $candidates $name] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $low]} {
+        continue
+      }
+      dict set candidates $name [list $low [get_full_name $pin]]
+    }
+  }
+  set changed 0
+  dict for {name candidate} $candidates {
+    lassign $candidate low pin_name
+    set pin [get_pins $pin_name]
+    set master [[ord::get_db] findMaster $low]
+    set regular [string range $low 0 end-[string length $tag_low]]$tag_regular
+    set twin [[ord::get_db] findMaster $regular]
+    if {$twin eq "NULL" || ![same_shapes $master $twin]} {
+      dict set refused $name "no twin of the same shapes"
+      continue
+    }
+    # Each corner has its own library, so the first cell of the name is
+    # taken; the other corners follow it by name.
+    set before [setup_slack_through $pin]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$regular] 0]
+    set after [setup_slack_through $pin]
+    if {$after < $setup_margin && $after < $before} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$low] 0]
+      dict set refused $name [format "setup through it would fall from %.2f to %.2f ps" $before $after]
+      continue
+    }
+    dict set swapped $name [list $low $regular $before $after]
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set file [open $summary a]
+foreach {name swap} $swapped {
+  lassign $swap low regular before after
+  set line [format "swapped %s: %s to %s, setup through it %.2f to %.2f ps at SS" $name $low $regular $before $after]
+  puts $line
+  puts $file $line
+}
+foreach {name reason} $refused {
+  set line "not swapped $name: $reason"
+  puts $line
+  puts $file $line
+}
+puts $file "cells swapped: [dict size $swapped]"
+close $file
+slack_table "Vt trimmed, func and shift"
+
+# No cell moved: the swaps keep every instance's place.
+check_placement -verbose
+report_design_area
+write_db $build/5_trim.odb
