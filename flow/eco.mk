@@ -32,8 +32,8 @@ trim: $(BUILD)/5_trim.odb
 
 $(STAMPS)/trim.hash: | $(STAMPS)/.folders
 $(STAMPS)/trim.hash: $(BUILD)/5_eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_eco.odb $(SDC_FILE) $(RCX_RULES) flow/corners.tcl flow/eco.tcl flow/trim.tcl
+	@$(STAMP) $@ $(BUILD)/5_eco.odb $(OBJECTS)/5_eco.spef $(SDC_FILE) flow/corners.tcl flow/eco.tcl flow/trim.tcl
 
 $(BUILD)/5_trim.odb: $(STAMPS)/trim.hash
-	RCX_RULES=$(RCX_RULES) $(RUN_OPENROAD) flow/trim.tcl > $(LOGS)/5_trim.log 2>&1 \
+	$(RUN_OPENROAD) flow/trim.tcl > $(LOGS)/5_trim.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/5_trim.log; exit 1; }

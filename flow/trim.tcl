@@ -13,9 +13,9 @@ set summary $reports/5_trim.txt
 # and pin shapes, so that no cell moves and no wire changes. A swap stays
 # only where the setup slack through the cell at SS keeps the setup margin.
 
-# The extraction, the scan release and the slack table are the ECO stage's
-# own procedures, read from flow/eco.tcl, so that both stages judge on the
-# same wires and constraints.
+# The scan release and the slack table are the ECO stage's own procedures,
+# read from flow/eco.tcl, so that both stages judge with the same
+# constraints.
 proc read_proc {file name} {
   set channel [open $file]
   set text [read $channel]
@@ -33,7 +33,7 @@ proc read_proc {file name} {
   }
   uplevel #0 $definition
 }
-foreach name {extract_wires release_scan slack_table} {
+foreach name {release_scan slack_table} {
   read_proc flow/eco.tcl $name
 }
 
@@ -45,7 +45,26 @@ source flow/corners.tcl
 set block [ord::get_db_block]
 set file [open $summary w]
 close $file
-extract_wires $objects/5_trim.spef
+# The wires are not extracted here: extraction rewrites the encoding of the
+# wires in the database, which is written below, and the rewritten wires
+# lose their patches (the GDS reader then warns of short path segments).
+# The ECO's report step extracted this same database into 5_eco.spef with
+# the same rules.
+proc wire_entries {block} {
+  set entries 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      incr entries [$wire length]
+    }
+  }
+  return $entries
+}
+set entries_before [wire_entries $block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $objects/5_eco.spef
+}
+read_sdc $sdc_file
 release_scan
 slack_table "routed ECO, func and shift"
 
@@ -165,7 +184,11 @@ puts $file "cells swapped: [dict size $swapped]"
 close $file
 slack_table "Vt trimmed, func and shift"
 
-# No cell moved: the swaps keep every instance's place.
+# No cell moved and no wire changed.
 check_placement -verbose
+set entries_after [wire_entries $block]
+if {$entries_after != $entries_before} {
+  error "trim: the signal wires changed, $entries_before entries before and $entries_after after"
+}
 report_design_area
 write_db $build/5_trim.odb
