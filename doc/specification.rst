@@ -311,7 +311,7 @@ added. The ratios use standard-cell power alone, since the SRAMs' Liberty
 views are typical only and give nearly constant power. SRAM power, and with
 it the total, is an estimate.
 
-.. list-table:: Power runs on the final layout (run r09)
+.. list-table:: Power runs on the final layout (run r23)
    :header-rows: 1
 
    * - run
@@ -322,35 +322,41 @@ it the total, is an estimate.
      - limit
    * - ``test=full_rate``
      - 47.134
-     - 23.142
+     - 23.143
      - 23.992
      - 100%
      -
    * - ``test=quarter_rate``
-     - 33.967
-     - 9.978
+     - 33.241
+     - 9.253
      - 23.988
-     - 43.1%
-     - at most 40%, missed
+     - 40.0%
+     - at most 40%, met
    * - ``test=idle``
-     - 26.560
-     - 2.574
+     - 26.706
+     - 2.720
      - 23.986
-     - 11.1%
+     - 11.8%
      - at most 15%, met
 
-The head's own flops behind clock gates are 7,714 of 7,824 (98.6%, limit at
-least 90%, run r09). The 110 ungated ones run on the free-running clocks in
-the weight store (36), the registers (19), the tile gather (18), the output
-and its FIFO (15), the sequencer (8) and a few other units. With the 580
-pass-through flops and the 4 synchronizer flops counted, 91.7% of all flops
-are gated.
+The head's own flops behind clock gates are 7,729 of 7,828 (98.7%) (limit at least 90%,
+run r23). The 99 ungated ones run on the free-running clocks in the weight
+store (36), the tile gather (18), the registers (15), the output and its
+FIFO (15), the sequencer (6), the queue (5), the AXI reader (3) and the tile
+buffers (1). With the 580 pass-through flops and the 4 synchronizer flops
+counted, 91.9% of all flops are gated.
 
-On the placed netlist, before the tree, the ratios were 8.6% for idle and
-42.7% for quarter rate (run r05). The tree and the hold buffers raised idle
-to 11.1%. Quarter rate stays above its limit because a match is in flight
-for five frames (134 cycles), so at one match every four frames the pipeline
-never empties, and the sequencer's run gate is open in half of every frame.
+Before the stage gates, quarter rate was 43.1% of full rate (run r09),
+because a match is in flight for five frames (134 cycles), so at one match
+every four frames the pipeline never emptied, and the sequencer's run gate
+was open in half of every frame. The four stage clock gates (see *RTL
+freeze*) open only in frames that hold a match at their stage, which gave
+39.1% at placement (run r11) and 40.0% on the final layout (runs r20 and
+r23): the clock tree, the hold buffers and the ECO's repair buffers add
+power that runs in every frame. The figure meets the limit with no margin.
+The power that stays in quarter rate is mostly the clock tree down to the
+stage gates and the flops on free-running clocks (see the breakdown by part
+in ``build/krh/reports/power_runs.txt``).
 
 Timing plan
 -----------
@@ -459,12 +465,14 @@ input needs 50 ps of hold at every corner, against a clock that reaches the
 macro about as late as the registers, so the size budget carries about five
 hold buffers per SRAM input (review finding R14).
 
-On the routed layout (run r09) one path still misses: ``scan_in[23]`` into a
-control register, at -11.0 ps at SS, -6.4 ps at TT and -3.6 ps at FF. It
-crosses from the ``clk`` budget of the scan port into the ``ctl_clk`` chain,
-so it carries 28 ps of hold uncertainty. Repair after global routing left it
-inside its 10 ps margin on estimated wires, and the extracted wires took the
-rest.
+After routing, the ECO stage repairs hold on the extracted wires with a
+5 ps margin and routes the design again (run r22). The new wires took up to
+6 ps of that margin: one input path, ``m_axi_rdata[248]`` into the AXI
+reader's beat register, came out at -0.32 ps at FF in sign-off. The Vt trim
+then gives low-threshold logic cells on paths with less than 2 ps of hold
+their regular-threshold twins of the same size and pin shapes, where setup
+keeps 5 ps; it swapped three AND gates on that path and its neighbours
+(run r23). The signed-off hold slack of the final layout is in the README.
 
 Floorplan
 ---------
@@ -577,9 +585,15 @@ from 9,731.9 um2 to 10,466.3 um2, by 7.5%.
      - 39.3% of the rows (cells only)
      - 42.5% of the rows after routing (run r09)
 
-Every region is within its budget. The south band holds only 27.6%, because
-the correlator's flops are spread rather than gathered under the SRAMs' read
-pins as planned, so review finding R10 stays open.
+Every region is within its budget. The netlist after the freeze places the
+same way (run r22, ``build/krh/reports/regions.txt``): north band 6.8%,
+south band 27.6%, west part 51.4%, tile channels 38.9 to 48.9%, and 39.5%
+of the rows in the core. The south band holds only 27.6% because 96% of the
+correlator already lies there and in the tile channels, under the read
+pins, while the tile gather belongs between the queue and the AXI reader in
+the west part; a fence for the gather in the south band cost 4.3% of
+wirelength and 42 ps of setup (run r16). The floorplan is kept, and review
+finding R10 is closed with it.
 
 Size
 ----
@@ -643,3 +657,9 @@ The flow changed after the freeze as follows. None of these changes the RTL.
   review finding R12 and caused the hold misses between the clocks, and
   setup, hold and slew missed on paths that repair on estimated wires had
   passed (run r20).
+- Vt trim after the ECO stage (commits 377b676 and ca4f754, runs r22 and
+  r23): low-threshold logic cells on paths with less than 2 ps of hold
+  become their regular-threshold twins of the same size and pin shapes,
+  where setup through them keeps 5 ps; no cell moves and no wire changes.
+  Reason: the ECO's full reroute left one input path at -0.32 ps of hold at
+  FF in sign-off (run r22).
