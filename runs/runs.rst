@@ -227,3 +227,23 @@ record gives the tool's own lines.
      - not reached
      - 256 new cells, 2 resized
      - r21_eco_trials.rst
+   * - r22
+     - a2f1299
+     - every stage and the whole sign-off from a clean checkout, with the ECO stage
+     - +2.67 (sign-off)
+     - 0
+     - +3.34 ps SS, -0.32 ps FF (1 endpoint)
+     - none
+     - 0 violations; drc, lvs and routing checks pass
+     - 10,536 um2 of cells; 65,967 cells
+     - r22_clean_checkout.rst
+   * - r23
+     - ca4f754
+     - r22 continued from its ECO database: Vt trim, final stage, whole sign-off, own checks
+     - +2.67 (sign-off)
+     - 0
+     - +3.34 ps SS, +5.11 ps TT, +1.79 ps FF
+     - none
+     - 0 violations; drc, lvs and routing checks pass; SIGNOFF PASS
+     - 10,536 um2 of cells; 65,967 cells; 3 cells swapped
+     - r23_vt_trim_signoff.rst

@@ -9,47 +9,62 @@ log-variance and a rescaled score. It is one flat ASAP7 macro with a
 
 <img src="doc/images/krh_final.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
 
-The design is routed and streamed to GDS, and the whole sign-off has run
-once on it. It is **not signed off**: that run ended in SIGNOFF FAIL, with
-23 checks passed and rtl, slack, clocks, electrical and record failed.
-Every miss is now listed in signoff/pending with its figure. The RTL is frozen
-(see the specification, *RTL freeze*).
+## Release 1.0
 
-Since run r09 the RTL and flow have changed after the freeze (see the
-specification, *RTL freeze*): four stage clock gates for quarter-rate power
-(39.1% at placement, run r11), registered tile write data (run r12), register
-arrays mapped before synthesis so that the `rtl` check pairs every register
-(run r18), clock leaves beside their registers with a buffer at each SRAM
-clock pin and a planned scan-enable tree (run r13), and a new SRAM grid halo
-(run r17). The new netlist has been laid out from a clean clone through
-detailed routing with 0 violations (run r19), but the final stage and the
-whole sign-off have not run on it yet, so the table below still gives the
-figures of run r09 (commit ea4d098); the routed picture of r19 is doc/images/krh_route_r19.png. The ECO stage (`make eco`, run r14) is outside the chain,
-because its incremental routing crashes in the router's write-back.
+This is release 1.0 of `krh`, handed to chip integration from the final
+layout of run r23. **It is signed off**: the whole
+`signoff run signoff/krh.toml --record` of run r23 ended in
+`SIGNOFF PASS krh: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
+and the release bars, `signoff run signoff/krh.toml --release` on the same
+layout, ended in `SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
+(with `record` passing against runs/signoff.csv). The project's own checks pass on the same layout: scan flush,
+reset simulation, own layout checks and their broken-input runs, the three
+power runs and the hand-off views with their read-back (run r23).
+signoff/pending is empty. The release commit carries the tag `v1.0`; it
+differs from commit ca4f754, whose flow made the figures, only in
+documents, run records and runs/signoff.csv.
+
+The flow after the freeze (see the specification, *RTL freeze*) adds four
+stage clock gates for quarter-rate power (run r11), registered tile write
+data (run r12), register arrays mapped before synthesis so that the `rtl`
+check pairs every register (run r18), clock leaves beside their registers
+with a buffer at each SRAM clock pin and a planned scan-enable tree (run
+r13), a new SRAM grid halo (run r17), an ECO stage after routing that
+matches the control tree to the core tree again and repairs slew, setup and
+hold on extracted wires (runs r20 to r22), and a Vt trim after it (runs r22
+and r23).
 
 ## Targets and measured results
 
-Figures from the whole sign-off run of run r09 (commit ea4d098) unless a
-row names another run.
+Figures from run r23 unless a row names another run. Run r22 is
+`make signoff NUM_THREADS=8` from a clean checkout of commit a2f1299, through
+every stage, the ECO stage and the whole sign-off; run r23 continues it at
+commit ca4f754 from r22's ECO database, with the Vt trim, the final stage,
+the whole sign-off and every own check. No stage before the trim changed
+between the two commits (their content stamps held).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 937.5 ps at SS with OCV, setup | WNS -23.5 ps, 12 of 18,042 endpoints (tile SRAM write data) | r09, ea4d098 |
-| hold at SS, TT and FF | -11.0 ps at SS (1 endpoint), -3.6 ps at FF (4 endpoints), from `scan_in[23]` to a scan input | r09, ea4d098 |
-| control and core trees within 20 ps at SS and FF | 0.2 ps at SS, 10.5 ps at FF (placement estimate) | r08, d07a94a |
-| one match every 28 cycles with tiles resident | 28 cycles per match | r09, ea4d098 (bench) |
-| results bit-exact against the model | bench 16 of 16 items; gate-level bench on the final netlist 24 of 24 | r09, ea4d098 |
-| line and branch coverage at least 90% | 99.9% and 99.8% | r10, ea4d098 |
-| about 50,000 cells | 70,276 at synthesis (65,715 without buffers and ties) | r09, ea4d098 |
-| scan chains of at most 400 flops, one domain each | 24 chains, 320 to 352 flops; flush passes on the final netlist | r09, ea4d098 |
-| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2); 56.6% of the core after routing | r09, ea4d098 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | r09, ea4d098 |
-| idle power at most 15% of full rate | 11.1% (met) | r09, ea4d098 |
-| quarter rate at most 40% of full rate | 43.1% (missed) | r09, ea4d098 |
-| at least 90% of the head's own flops gated | 98.6% (met) | r09, ea4d098 |
-| static IR drop within 2% per rail | VDD 0.98%, VSS 1.76% | r09, ea4d098 |
-| signal routing on M1 to M7, no DRC | routed clean (0 router violations); routing, DRC and LVS checks pass | r09, ea4d098 |
-| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF FAIL: 23 passed; rtl, slack, clocks, electrical and record failed, each listed in signoff/pending | r09, ea4d098 |
+| core clock 937.5 ps at SS with OCV, setup | WNS +2.7 ps, correlator window to product register; +163.4 ps at TT, +226.2 ps at FF | r23, ca4f754 |
+| hold at SS, TT and FF, both modes | +3.3 ps at SS, +5.1 ps at TT, +1.8 ps at FF (queue SRAM enable) | r23, ca4f754 |
+| control and core trees within 20 ps at SS and FF | control tree 11.2 ps after the core tree at SS, 8.7 ps before it at FF (mean arrivals, sign-off extraction) | r23, ca4f754 |
+| clock-pin slew at TT at most 60 ps | 26.1 ps; 0 of 8,412 pins over 60 ps, none over 50 ps | r23, ca4f754 |
+| data slew at most 320 ps | worst 305.1 ps at SS (`scan_out_buffer_4/A`), 0 pins over | r23, ca4f754 |
+| one match every 28 cycles with tiles resident | 28 cycles per match | r23, ca4f754 (bench) |
+| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r23, ca4f754 |
+| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,872 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r23, ca4f754 |
+| line and branch coverage at least 90% | 99.9% and 99.9% | r23, ca4f754 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r23, ca4f754 |
+| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r23, ca4f754 |
+| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r23, ca4f754 |
+| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 57.2% of the core after routing | r23, ca4f754 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | r23, ca4f754 |
+| idle power at most 15% of full rate | 11.8%, met (2.720 of 23.143 mW of standard-cell power) | r23, ca4f754 |
+| quarter rate at most 40% of full rate | 40.0%, met with no margin (9.253 of 23.143 mW) | r23, ca4f754 |
+| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r23, ca4f754 |
+| static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r23, ca4f754 |
+| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r23, ca4f754 |
+| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 27 passed, 7 not applicable | r23, ca4f754 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -57,41 +72,57 @@ Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 Closed:
 - The specification, the interface note, the frame schedule, the
-  integration notes and the review table are in doc/.
-- The bit-exact model (model/) writes the bench's cases (tests/cases/).
-- The RTL is complete at full size with `LANES` = 32 and frozen. The
-  self-checking bench passes all twelve runs.
+  integration notes and the review table are in doc/, with every
+  post-freeze change and its reason (specification, *RTL freeze*) and every
+  review case's status at this release.
+- The bit-exact model (model/) writes the bench's cases (tests/cases/). The
+  RTL is complete at full size with `LANES` = 32. The self-checking bench
+  passes all twelve runs on the RTL and, from four start states, on the
+  synthesized and final netlists (run r23).
 - The flow runs from synthesis to GDS under make: floorplan, power grid,
   scan stitched by location, placement, clock trees with balanced gated
-  branches, global and detailed routing, fill and the GDS stream, and the
-  hand-off views (GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF).
-- `make signoff` rebuilds every stage from a clean checkout and runs the
-  whole sign-off and the project's own checks.
+  branches, global and detailed routing, the ECO stage on extracted wires,
+  the Vt trim, fill and the GDS stream, and the hand-off views (GDS, LEF,
+  netlist, SPEF, SDC of both modes, Liberty at SS and FF, each corner in a
+  session of its own), each read back in a fresh session.
+- Every miss of run r09 is closed at its cause: setup at SS (registered
+  tile write data, run r12; ECO sizing, run r22), hold at every corner (ECO
+  on extracted wires, Vt trim), clock-pin slew (26.1 ps at TT, none over
+  50 ps; run r13), scan-enable slew (planned tree, run r13), the `rtl`
+  pairing (arrays mapped before synthesis, run r18), quarter-rate power
+  (stage clock gates, run r11), the VSS drop (grid halo, run r17), the
+  control and core trees on extracted wires (ECO, runs r20 to r22), and the
+  recorded run (runs/signoff.csv, written by run r23).
+- `make ci` runs the function checks beside the layout lane, in 18.1
+  minutes at 3 threads (run r15).
 
 Open:
-- Setup at SS misses by 23.5 ps on 12 endpoints, the tile SRAM write data
-  from the AXI reader, whose path passes a hold buffer (run r09).
-- Hold misses by up to 11 ps on the scan input path from `scan_in[23]`.
-- The scan enable reaches 44 clock-gate test-enable pins with a slew above
-  the 320 ps limit: the repair after the tree skipped `scan_en`, because it
-  is held by case analysis there.
-- Clock-pin slew at TT reaches 123.8 ps against 60 ps on 107 of 8,408
-  pins: leaf buffers of the correlator's gated trees were legalized far
-  from their flops, and the SRAM clock pins load existing register leaves.
-  The registers on port paths pass the clock check.
-- The RTL comparison (`rtl`) pairs the wrong registers: synthesis merges the
-  correlator's register arrays into wide words and re-encodes two state
-  machines, so registers are named by word and not by element. The fix
-  (map the arrays before `synth`, and `-nofsm`) needs a new netlist and
-  layout. The gate-level bench on the final netlist passes.
-- Quarter-rate power is 43.1% of full rate against at most 40% (run r09).
-- The cell count is 40% above the planned size, and no allowed `LANES` value
-  comes near 50,000 cells (run r01).
+- Quarter-rate power meets its limit with no margin: 40.0% of full rate
+  against at most 40% (run r23). The closure's aim of 37% at placement was
+  missed (39.1%, run r11); the clock tree, hold buffers and ECO buffers add
+  power that runs in every frame.
+- The cell count is 40% above the planned size: 70,377 cells at synthesis,
+  65,967 without buffers and ties (run r22). No allowed `LANES` value comes
+  near 50,000 cells (run r01).
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
-  logic, run r04); ten survivors change nothing a black-box bench can see.
-- The first whole run was made without `--record`, so `runs/signoff.csv`
-  is not written yet.
-- See signoff/pending for each open sign-off item with its figure.
+  logic, run r23). Ten survivors change nothing that a bench at the ports
+  can see, among them the two that change only power (the image-A tile read
+  in every cycle, the gather's load gate held open): the bench may not
+  reach inside the design, and the mutant netlist has no SRAM enable or
+  gated clock left to count (run r15). No bench check was added for them.
+- The ECO stage routes every signal net again from its guides (64 minutes
+  at 8 threads, run r22), since a route that kept the untouched nets' wires
+  did not converge (run r21). The reroute moved hold by up to 6 ps, which
+  the Vt trim repaired only because the path held a low-threshold cell.
+- Two report lines count the entries of the wires' encoding, not their
+  length: `signal wire length` in `build/krh/reports/5_eco.txt` and
+  `signal wiring ... dbu` in the final stage's log. The final stage only
+  compares its two counts; the routed length is sign-off's `wire_length_um`.
+- The figures come from run r22 (a clean checkout through the ECO stage)
+  continued by run r23 (the Vt trim, the final stage and the whole
+  sign-off), not from one uninterrupted run of the release commit.
+- No chip-level timing has been run with the timing models, and no SRAM
+  layout has been merged (integration notes, *What was not checked*).
 
 ## Layout of the repository
 
@@ -120,8 +151,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` (or `make`) | every stage from synthesis to GDS, then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs and the hand-off views; it fails if any part does |
-| `make synth`, `place`, `cts`, `grt`, `route`, `final` | the flow up to that stage; reports in `build/krh/reports/` |
+| `make signoff` (or `make`) | every stage from synthesis to GDS (with the ECO stage and the Vt trim after routing), then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs and the hand-off views; it fails if any part does |
+| `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `trim`, `final` | the flow up to that stage; reports in `build/krh/reports/` |
 | `make views` | the hand-off views in `build/krh/views/` |
 | `make scan-flush`, `reset-sim`, `own-checks`, `power` | one own check on the final layout |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
@@ -133,7 +164,8 @@ side by side; it took 18.1 minutes at 3 threads (run r15).
 ## Own checks
 
 These stand beside `signoff` and are the project's own. Each was seen to fail
-on a broken input (targets ending in `-broken`, runs r06 and r09).
+on a broken input (targets ending in `-broken`, runs r06 and r09, and again
+on the release layout in run r23).
 
 | check | what it judges |
 |---|---|
