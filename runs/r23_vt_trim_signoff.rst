@@ -86,6 +86,35 @@ Sign-off figures (``build/signoff/krh/report.json``)
      - 447 of 447 outputs; 7,872 of 8,495 next states proved, 623 compare points from 64 random runs of 20,000 cycles, 0 differences
      - the same
 
+Excerpts
+--------
+
+From the sign-off report (``signoff run ... -v`` items of
+``build/signoff/krh/report.json``)::
+
+    pass setup/func/SS 0.00267 ns (at least 0), u_core.u_correlator.g_group[1].window[1][5]_reg/QN to u_core.u_correlator.g_group[1].product[1][11]_reg/D
+    pass hold/func/SS 0.003343 ns (at least 0), u_core.u_output.u_fifo.entry[123]_reg/QN to u_core.u_output.u_fifo.read_pointer[1]_reg/SI
+    pass hold/func/FF 0.001786 ns (at least 0), u_front.u_queue.read_data_valid_reg/QN to u_front.u_queue.u_queue_ram.u_macro/ce_in
+    pass slew/func/TT 26.149 ps (at most 60), u_front.u_reader.beat_data[115]_reg/CLK; 0 of 8412 pins over
+    pass port_skew/func/SS/clk 0.027834 ns (at most 0.046875), u_core.u_engine.g_lane[30].u_lane.weight_reg[2]_reg/CLK at 0.4722, mean 0.5001; 0 of 1375 port registers over
+    pass drop/VDD 0.97843 % (at most 2), 6.85 mV at u_front.u_queue.u_queue_ram.u_macro (26.504, 36.72)
+    pass drop/VSS 0.89629 % (at most 2), 6.27 mV at u_front.u_queue.u_queue_ram.u_macro (26.504, 36.336)
+    pass rules 0 violations
+    pass deck ran 258 rules; markers in build/signoff/krh/drc/violations.txt
+
+From ``build/krh/reports/power_runs.txt``::
+
+    run            window ns       total mW standard-cell mW   macro mW    ratio
+    full_rate      5056-9056         47.134           23.143     23.992   100.0%
+    quarter_rate   7650-11650        33.241            9.253     23.988    40.0%
+    idle           6459-10458        26.706            2.720     23.986    11.8%
+      idle to full_rate                  11.8%  limit  15.0%  met
+      quarter_rate to full_rate          40.0%  limit  40.0%  met
+      gated share of own flops           98.7%  limit  90.0%  met
+
+Layout picture of the final database: doc/images/krh_final.png, made by
+flow/picture.py in this run (``build/krh/reports/final.png``).
+
 Own checks
 ----------
 

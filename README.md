@@ -16,13 +16,16 @@ layout of run r23. **It is signed off**: the whole
 `signoff run signoff/krh.toml --record` of run r23 ended in
 `SIGNOFF PASS krh: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
 and the release bars, `signoff run signoff/krh.toml --release` on the same
-layout, ended in `SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
+layout and with the two project rows of signoff/pending, ended in `SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
 (with `record` passing against runs/signoff.csv). The project's own checks pass on the same layout: scan flush,
 reset simulation, own layout checks and their broken-input runs, the three
 power runs and the hand-off views with their read-back (run r23).
-signoff/pending is empty. The release commit carries the tag `v1.0`; it
+signoff/pending holds no sign-off row. It lists two of the project's own
+rows, which sign-off does not judge: the cell count against the planned
+size, and quarter-rate power against the closure's aim of 37%. The release commit carries the tag `v1.0`; it
 differs from commit ca4f754, whose flow made the figures, only in
-documents, run records and runs/signoff.csv.
+documents, run records, runs/signoff.csv and the two project rows of
+signoff/pending.
 
 The flow after the freeze (see the specification, *RTL freeze*) adds four
 stage clock gates for quarter-rate power (run r11), registered tile write
