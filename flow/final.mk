@@ -172,15 +172,42 @@ views-broken: $(REPORTS)/views_readback.txt
 	  echo "views-broken: every broken view was refused"
 
 # TABLES FOR THE INTEGRATION NOTES
-# Pins, clock insertion delays and port arcs against the budgets, from the
+# Pins, clock insertion delays, port arcs against the budgets and the
+# models' margins against the block's own port slacks (make port-slacks), from the
 # views of the run named by RUN. UPDATE names a document whose generated
 # tables are replaced in place (make views-tables RUN=r09
 # UPDATE=doc/integration.rst).
 VIEW_TABLE_INPUTS = --lef $(VIEWS)/krh.lef --run $(RUN) \
-	  $(foreach corner,ss ff,--lib $(corner) $(VIEWS)/krh_$(corner).lib $(OBJECTS)/view_arrivals_$(corner).txt)
+	  $(foreach corner,ss ff,--lib $(corner) $(VIEWS)/krh_$(corner).lib $(OBJECTS)/view_arrivals_$(corner).txt \
+	  --slacks $(corner) $(REPORTS)/port_slacks_$(corner).txt \
+	  --slacks-nodriver $(corner) $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
 
-views-tables: $(REPORTS)/views_readback.txt flow/views_tables.py
+views-tables: $(REPORTS)/views_readback.txt flow/views_tables.py \
+	  $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
 	@test -n "$(RUN)" || { echo "views-tables: name the run, as in RUN=r09"; exit 1; }
 	$(PYTHON_EXE) flow/views_tables.py $(VIEW_TABLE_INPUTS) > $(REPORTS)/views_tables.rst
 	@echo "views-tables: $(REPORTS)/views_tables.rst"
 	$(if $(UPDATE),$(PYTHON_EXE) flow/views_tables.py $(VIEW_TABLE_INPUTS) --update $(UPDATE))
+
+# PORT SLACKS OF THE BLOCK
+# The block's own worst slack per interface and check at SS and FF, from the
+# final database with the views' SPEF, one corner a session, for comparison
+# with the margins of the timing models in the integration notes
+# (make port-slacks). Not a sign-off part. The _nodriver reports time the
+# inputs without the driving cell, as the models are written.
+.PHONY: port-slacks
+port-slacks: $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
+
+$(REPORTS)/port_slacks_%_nodriver.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
+	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "port-slacks: no Liberty files for corner $*"; exit 1; }
+	PORT_LIBS="$(VIEW_LIBS_$*)" PORT_CORNER=$* PORT_DRIVING_CELL=0 PORT_SPEF=$< FINAL_DB=$(BUILD)/6_final.odb SDC_FILE=$(SDC_FILE) PORT_REPORT=$@ \
+	  $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/port_slacks_$*_nodriver.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/port_slacks_$*_nodriver.log; exit 1; }
+	@! grep -E "ERROR|Error" $(LOGS)/port_slacks_$*_nodriver.log || { rm -f $@; echo "port-slacks: errors in $(LOGS)/port_slacks_$*_nodriver.log"; exit 1; }
+	@cat $@
+
+$(REPORTS)/port_slacks_%.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
+	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "port-slacks: no Liberty files for corner $*"; exit 1; }
+	PORT_LIBS="$(VIEW_LIBS_$*)" PORT_CORNER=$* PORT_SPEF=$< FINAL_DB=$(BUILD)/6_final.odb SDC_FILE=$(SDC_FILE) PORT_REPORT=$@ \
+	  $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/port_slacks_$*.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/port_slacks_$*.log; exit 1; }
+	@! grep -E "ERROR|Error" $(LOGS)/port_slacks_$*.log || { rm -f $@; echo "port-slacks: errors in $(LOGS)/port_slacks_$*.log"; exit 1; }
+	@cat $@

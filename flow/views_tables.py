@@ -21,6 +21,11 @@ INTERFACES = [
 CROSSING = {"input": ("scan ports, ctl_clk chain", ["scan_in*"], 420.0, "clk", "ctl_clk", 937.5, 76.0, 28.0),
             "output": ("scan ports, ctl_clk chain", ["scan_out*"], 420.0, "clk", "ctl_clk", 937.5, 48.0, 28.0)}
 CLOCKS = ["clk", "ctl_clk"]
+# Interface names of flow/port_slacks.tcl
+SLACK_NAMES = {"match_input_stream": "match input stream", "match_output_stream": "match output stream",
+               "axi4_read_master": "AXI4 read master", "noc_pass_through": "NoC pass-through",
+               "axi4_lite_slave": "AXI4-Lite slave", "scan_clk_chains": "scan ports, clk chains",
+               "scan_ctl_clk_chain": "scan ports, ctl_clk chain"}
 LOAD_FF = 5.0
 
 
@@ -29,6 +34,10 @@ def parse_arguments():
     parser.add_argument("--lef", required=True, help="the LEF view")
     parser.add_argument("--lib", nargs=3, action="append", metavar=("CORNER", "LIBERTY", "ARRIVALS"), required=True,
                         help="a Liberty view and the mean clock arrivals written with it")
+    parser.add_argument("--slacks", nargs=2, action="append", metavar=("CORNER", "REPORT"), default=[],
+                        help="the block's own port slacks of a corner (flow/port_slacks.tcl), set beside the models")
+    parser.add_argument("--slacks-nodriver", nargs=2, action="append", metavar=("CORNER", "REPORT"), default=[],
+                        help="the same without the driving cell on the inputs")
     parser.add_argument("--run", required=True, help="run name quoted in the output")
     parser.add_argument("--update", help="a document whose generated tables are replaced in place")
     return parser.parse_args()
@@ -170,6 +179,7 @@ def worst(arcs, patterns, clock, kind):
 def main():
     args = parse_arguments()
     rows_in, rows_out, rows_clock = [], [], []
+    margins = {}
     for corner, path, arrivals_path in args.lib:
         arcs = read_arcs(path)
         with open(arrivals_path) as stream:
@@ -193,6 +203,8 @@ def main():
             setup = worst(arcs, patterns, clock, "setup")
             hold = worst(arcs, patterns, clock, "hold")
             if setup and hold:
+                margins[(name, corner.upper(), "input setup")] = period - setup_uncertainty - setup[0] - arrival - budget
+                margins[(name, corner.upper(), "input hold")] = arrival - hold_uncertainty - hold[0]
                 rows_in.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
                                 f"{setup[0]:.1f}", f"{period - setup_uncertainty - setup[0] - arrival - budget:.1f}",
                                 f"{hold[0]:.1f}", f"{arrival - hold_uncertainty - hold[0]:.1f}",
@@ -204,6 +216,7 @@ def main():
             output = worst(arcs, patterns, clock, "output")
             if output:
                 margin = arrival + period - setup_uncertainty - budget - output[0]
+                margins[(name, corner.upper(), "output setup")] = margin
                 rows_out.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
                                  f"{output[0]:.1f}", f"{margin:.1f}", f"``{output[1]}``"])
 
@@ -235,11 +248,57 @@ def main():
                   ["interface", "corner", "budget", "mean arrival", "clock to output", "margin", "worst pin"],
                   rows_out),
     }
+    if args.slacks:
+        rows_compare = compare_rows(margins, args.slacks, args.slacks_nodriver)
+        if rows_compare is None:
+            return 1
+        title = "Timing models against the block's own port timing (ps)"
+        tables[title] = table(title, f"from the Liberty views and the port slacks of run {args.run}",
+                              ["interface", "corner", "check", "model margin", "block slack",
+                               "block slack without driving cell", "model minus block", "block's worst pin"],
+                              rows_compare)
     if args.update:
         update(args.update, tables)
     else:
         print("\n\n".join("\n".join(lines) for lines in tables.values()))
     return 0
+
+
+def read_slacks(reports):
+    """{(interface, corner, check): (slack, pin)} of port_slacks.tcl reports, or None on an unparsed line"""
+    slacks = {}
+    for corner, path in reports:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) != 4 or words[0] not in SLACK_NAMES:
+                    print(f"views_tables.py: {path}: unparsed line: {line.rstrip()}", file=sys.stderr)
+                    return None
+                check = words[1].replace("_", " ")
+                slacks[(SLACK_NAMES[words[0]], corner.upper(), check)] = (float(words[2]), words[3])
+    return slacks
+
+
+def compare_rows(margins, reports, reports_nodriver):
+    """Rows of model margin, block slack with and without the driving cell and the difference, or None where a
+    report, line or margin is missing"""
+    slacks = read_slacks(reports)
+    nodriver = read_slacks(reports_nodriver)
+    if slacks is None or nodriver is None:
+        return None
+    rows = []
+    checks = ["input setup", "input hold", "output setup"]
+    for key in sorted(margins, key=lambda key: (key[1] != "SS", list(SLACK_NAMES.values()).index(key[0]),
+                                                checks.index(key[2]))):
+        if key not in slacks or key not in nodriver:
+            print(f"views_tables.py: no block slack for {' '.join(key)}", file=sys.stderr)
+            return None
+        slack, pin = slacks[key]
+        rows.append([key[0], key[1], key[2], f"{margins[key]:.1f}", f"{slack:.1f}", f"{nodriver[key][0]:.1f}",
+                     f"{margins[key] - slack:.1f}", f"``{pin}``"])
+    return rows
 
 
 def table(title, note, header, rows):
