@@ -311,7 +311,7 @@ added. The ratios use standard-cell power alone, since the SRAMs' Liberty
 views are typical only and give nearly constant power. SRAM power, and with
 it the total, is an estimate.
 
-.. list-table:: Power runs on the final layout (run r23)
+.. list-table:: Power runs on the final layout (run r24)
    :header-rows: 1
 
    * - run
@@ -340,7 +340,7 @@ it the total, is an estimate.
      - at most 15%, met
 
 The head's own flops behind clock gates are 7,729 of 7,828 (98.7%) (limit at least 90%,
-run r23). The 99 ungated ones run on the free-running clocks in the weight
+run r24). The 99 ungated ones run on the free-running clocks in the weight
 store (36), the tile gather (18), the registers (15), the output and its
 FIFO (15), the sequencer (6), the queue (5), the AXI reader (3) and the tile
 buffers (1). With the 580 pass-through flops and the 4 synchronizer flops
@@ -351,8 +351,8 @@ because a match is in flight for five frames (134 cycles), so at one match
 every four frames the pipeline never emptied, and the sequencer's run gate
 was open in half of every frame. The four stage clock gates (see *RTL
 freeze*) open only in frames that hold a match at their stage, which gave
-39.1% at placement (run r11) and 40.0% on the final layout (runs r20 and
-r23): the clock tree, the hold buffers and the ECO's repair buffers add
+39.1% at placement (run r11) and 40.0% on the final layout (runs r20, r23
+and r24): the clock tree, the hold buffers and the ECO's repair buffers add
 power that runs in every frame. The figure meets the limit with no margin.
 The power that stays in quarter rate is mostly the clock tree down to the
 stage gates and the flops on free-running clocks (see the breakdown by part

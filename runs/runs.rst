@@ -247,3 +247,13 @@ record gives the tool's own lines.
      - 0 violations; drc, lvs and routing checks pass; SIGNOFF PASS
      - 10,536 um2 of cells; 65,967 cells; 3 cells swapped
      - r23_vt_trim_signoff.rst
+   * - r24
+     - b69ae73
+     - release 1.0: every stage, the whole sign-off and every own check in one run from a clean checkout; release bars
+     - +2.67 (sign-off)
+     - 0
+     - +3.34 ps SS, +5.11 ps TT, +1.79 ps FF
+     - none
+     - 0 violations; drc, lvs and routing checks pass; SIGNOFF PASS
+     - 10,536 um2 of cells; 65,967 cells
+     - r24_release_clean_checkout.rst

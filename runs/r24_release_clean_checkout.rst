@@ -1,0 +1,163 @@
+r24: release 1.0, one clean-checkout run of the whole flow and sign-off
+======================================================================
+
+Run: a fresh clone of commit b69ae73 (release 1.0 as committed) with a plain
+``build/`` folder, an empty HOME and a plain PATH, then
+``make signoff NUM_THREADS=8`` from 23:58 to 03:08 UTC (3 hours 10 minutes),
+without a stop: every stage from synthesis to GDS, the ECO stage, the Vt
+trim, the final stage, the whole ``signoff run signoff/krh.toml --record``
+and every own check. After it, in the same work area,
+``signoff run signoff/krh.toml --release -j 8 --out build/signoff/release``.
+
+This run replaces the two-step figures of runs r22 and r23 with one run of
+one commit. Every figure below equals the one of r22 and r23 to the last
+digit shown: the stages repeat exactly at a fixed thread count.
+
+Stage times
+-----------
+
+From the databases' write times and the router's log lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - note
+   * - synthesis
+     - 23:59
+     - 70,377 cells
+   * - floorplan to global placement
+     - 00:08
+     -
+   * - placement, clock trees
+     - 00:20
+     -
+   * - global routing
+     - 00:38
+     - WNS -30.74 ps, hold +2.79 ps (``build/krh/reports/5_grt_timing.txt``), as in run r19
+   * - detailed routing
+     - 01:37
+     - 56.1 minutes of detailed routing, peak 28.4 GB, 0 violations
+   * - ECO stage
+     - 02:40
+     - 55.5 minutes of detailed routing, peak 29.8 GB
+   * - Vt trim, final stage, GDS
+     - 02:42
+     -
+   * - sign-off and own checks
+     - 03:08
+     - ``signoff: every part ran to its end``
+
+The routing times are shorter than in run r22 (60.6 and 64.3 minutes), on
+another machine of the same kind.
+
+ECO and Vt trim
+---------------
+
+``build/krh/reports/5_eco.txt`` and ``5_trim.txt`` hold the same lines as in
+runs r22 and r23::
+
+    routed, func                     slow  setup  WNS   -32.03  TNS    -41.23  failing endpoints 3
+    routed, func                     fast  hold   WNS   -15.13  TNS   -421.60  failing endpoints 101
+    control tree after removing 1 pads, the port pad BUFx2_ASAP7_75t_R: core minus control -10.2 ps at SS, 9.2 ps at FF
+    ECO cells: 256 new, 2 resized or moved; nets: 511 touched; 82609 nets unwired
+    routed ECO, func and shift       fast  hold   WNS    -1.13  TNS     -1.13  failing endpoints 1
+    cells swapped: 3
+    Vt trimmed, func and shift       slow  setup  WNS     2.67  TNS      0.00  failing endpoints 0
+    Vt trimmed, func and shift       slow  hold   WNS     3.34  TNS      0.00  failing endpoints 0
+    Vt trimmed, func and shift       fast  hold   WNS     1.79  TNS      0.00  failing endpoints 0
+
+Verdict
+-------
+
+From ``build/krh/logs/signoff.log``::
+
+    SIGNOFF PASS krh: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``record`` rewrote runs/signoff.csv; the file is byte for byte the one that
+run r23 wrote and that is committed. The release bars
+(``build/signoff/release``) ended in::
+
+    SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing (18 of 18 items) against the committed
+runs/signoff.csv, from 03:09 to 03:32 UTC.
+
+Sign-off figures (``build/signoff/krh/report.json``)
+----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - r24
+   * - setup, func, SS / TT / FF
+     - +2.67 ps (``g_group[1].window[1][5]_reg`` to ``g_group[1].product[1][11]_reg/D``) / +163.4 / +226.2 ps
+   * - hold, func and shift, SS / TT / FF
+     - +3.34 / +5.11 / +1.79 ps (FF: ``u_front.u_queue.read_data_valid_reg`` to the queue SRAM's ``ce_in``)
+   * - output setup and hold
+     - setup +25.2 ps at SS (``match_out_data[6]``); hold +109.3 ps at SS (``noc_out[5]``), +36.8 ps at FF (``noc_out[28]``)
+   * - clocks
+     - slew 26.1 ps at TT, 0 of 8,412 pins over 60 ps; port skew clk 27.8 ps, ctl_clk 15.7 ps at SS
+   * - mean clock arrival, clk and ctl_clk
+     - SS 500.1 and 511.2 ps, FF 273.0 and 264.3 ps
+   * - data slew
+     - worst 0.305 ns at SS (``scan_out_buffer_4/A``), 0 pins over 0.32
+   * - IR drop
+     - VDD 0.978%, VSS 0.896%
+   * - size
+     - 70,377 cells at synthesis, 10,536 um2 of cells, 501,840 um of wire
+   * - function
+     - bench 16 of 16 items; gate-level bench 24 of 24; coverage 99.92% of lines, 99.85% of branches; mutants 26 of 30 and 14 of 20 (at the bar)
+
+Own checks
+----------
+
+- Power runs (``build/krh/reports/power_runs.txt``)::
+
+      full_rate      5056-9056         47.134           23.143     23.992   100.0%
+      quarter_rate   7650-11650        33.241            9.253     23.988    40.0%
+      idle           6459-10458        26.706            2.720     23.986    11.8%
+        idle to full_rate                  11.8%  limit  15.0%  met
+        quarter_rate to full_rate          40.0%  limit  40.0%  met
+        gated share of own flops           98.7%  limit  90.0%  met
+      POWER RUNS MET
+
+  SRAM power (about 24 mW) rests on typical-only views and is an estimate.
+- Own layout checks: ``OWN CHECKS MET`` (core utilization 56.8%, rows
+  42.7%, SLVT 0%, gated flops 98.7%), and own-checks-broken saw every fault
+  fail its check.
+- Scan flush: ``SCAN FLUSH PASS`` on all 24 chains; the broken netlist fails
+  (``BROKEN CHAIN 5 DETECTED``).
+- Reset simulation: ``RESET SIM PASS``; with the reset cut,
+  ``RESET SIM FAIL``.
+- Views: every view reads back (``krh.v reads: 81078 instances of 132
+  masters``; ``krh.gds reads: ... empty abstracts to merge: fakeram7_128x64
+  1, fakeram7_64x256 1, fakeram_256x128 6``), and every broken view is
+  refused.
+
+Port slacks against the timing models
+-------------------------------------
+
+After the run, ``flow/port_slacks.tcl`` (commit after b69ae73; not a part of
+``make signoff``) timed the ports of this run's final database with its
+views' SPEF at SS and FF, with and without the driving cell, and
+``make views-tables RUN=r24`` set the slacks beside the models' margins
+(integration notes, *Timing models against the block's own timing*). The
+block's output setup (+25.2 ps, ``match_out_data[6]``) and output hold
+(+109.3 ps at SS, +36.8 ps at FF) equal sign-off's. The models are
+optimistic on the inputs: by 88 to 129 ps of setup and 10 to 52 ps of hold
+at SS. With a step at the pin in place of the driving cell, the worst input
+of three interfaces misses hold (``scan_in[23]`` by 22.9 ps at SS). Run with
+``PORT_DRIVING_CELL=2`` the script stops (``PORT_DRIVING_CELL is '2', not 0
+or 1``); a copy of it without the SPEF step, on this run's clock-tree
+database with constraints that have no port delays, stopped naming every
+interface without a timed path; and ``flow/views_tables.py`` stops on an
+unparsed line of a slack report.
+
+What it decided
+---------------
+
+Release 1.0 rests on this one run. The README's table, the specification's
+power figures and the integration notes take their figures from it.

@@ -12,20 +12,25 @@ log-variance and a rescaled score. It is one flat ASAP7 macro with a
 ## Release 1.0
 
 This is release 1.0 of `krh`, handed to chip integration from the final
-layout of run r23. **It is signed off**: the whole
-`signoff run signoff/krh.toml --record` of run r23 ended in
+layout of run r24. **It is signed off**. Run r24 is one uninterrupted
+`make signoff NUM_THREADS=8` from a clean checkout of commit b69ae73, with
+an empty HOME and a plain `build/` folder: every stage from synthesis to
+GDS, the ECO stage, the Vt trim, the whole
+`signoff run signoff/krh.toml --record` and every own check, in 3 hours
+10 minutes. Its sign-off ended in
 `SIGNOFF PASS krh: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`,
 and the release bars, `signoff run signoff/krh.toml --release` on the same
-layout and with the two project rows of signoff/pending, ended in `SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
-(with `record` passing against runs/signoff.csv). The project's own checks pass on the same layout: scan flush,
+layout, ended in `SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
+(with `record` passing against runs/signoff.csv, which the run rewrote
+unchanged). The project's own checks pass on the same layout: scan flush,
 reset simulation, own layout checks and their broken-input runs, the three
-power runs and the hand-off views with their read-back (run r23).
+power runs and the hand-off views with their read-back (run r24).
 signoff/pending holds no sign-off row. It lists two of the project's own
 rows, which sign-off does not judge: the cell count against the planned
-size, and quarter-rate power against the closure's aim of 37%. The release commit carries the tag `v1.0`; it
-differs from commit ca4f754, whose flow made the figures, only in
-documents, run records, runs/signoff.csv and the two project rows of
-signoff/pending.
+size, and quarter-rate power against the closure's aim of 37%. The release
+commit carries the tag `v1.0`; it differs from commit b69ae73, which run
+r24 built, only in documents, run records and the port-slack report
+(`make port-slacks`), which `make signoff` does not run.
 
 The flow after the freeze (see the specification, *RTL freeze*) adds four
 stage clock gates for quarter-rate power (run r11), registered tile write
@@ -39,35 +44,32 @@ and r23).
 
 ## Targets and measured results
 
-Figures from run r23 unless a row names another run. Run r22 is
-`make signoff NUM_THREADS=8` from a clean checkout of commit a2f1299, through
-every stage, the ECO stage and the whole sign-off; run r23 continues it at
-commit ca4f754 from r22's ECO database, with the Vt trim, the final stage,
-the whole sign-off and every own check. No stage before the trim changed
-between the two commits (their content stamps held).
+Figures from run r24 (commit b69ae73, one clean-checkout run) unless a row
+names another run. Every figure of the run equals that of runs r22 and r23,
+which built the same layout in two steps at the same thread count.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 937.5 ps at SS with OCV, setup | WNS +2.7 ps, correlator window to product register; +163.4 ps at TT, +226.2 ps at FF | r23, ca4f754 |
-| hold at SS, TT and FF, both modes | +3.3 ps at SS, +5.1 ps at TT, +1.8 ps at FF (queue SRAM enable) | r23, ca4f754 |
-| control and core trees within 20 ps at SS and FF | control tree 11.2 ps after the core tree at SS, 8.7 ps before it at FF (mean arrivals, sign-off extraction) | r23, ca4f754 |
-| clock-pin slew at TT at most 60 ps | 26.1 ps; 0 of 8,412 pins over 60 ps, none over 50 ps | r23, ca4f754 |
-| data slew at most 320 ps | worst 305.1 ps at SS (`scan_out_buffer_4/A`), 0 pins over | r23, ca4f754 |
-| one match every 28 cycles with tiles resident | 28 cycles per match | r23, ca4f754 (bench) |
-| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r23, ca4f754 |
-| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,872 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r23, ca4f754 |
-| line and branch coverage at least 90% | 99.9% and 99.9% | r23, ca4f754 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r23, ca4f754 |
-| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r23, ca4f754 |
-| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r23, ca4f754 |
-| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 57.2% of the core after routing | r23, ca4f754 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | r23, ca4f754 |
-| idle power at most 15% of full rate | 11.8%, met (2.720 of 23.143 mW of standard-cell power) | r23, ca4f754 |
-| quarter rate at most 40% of full rate | 40.0%, met with no margin (9.253 of 23.143 mW) | r23, ca4f754 |
-| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r23, ca4f754 |
-| static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r23, ca4f754 |
-| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r23, ca4f754 |
-| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 27 passed, 7 not applicable | r23, ca4f754 |
+| core clock 937.5 ps at SS with OCV, setup | WNS +2.7 ps, correlator window to product register; +163.4 ps at TT, +226.2 ps at FF | r24, b69ae73 |
+| hold at SS, TT and FF, both modes | +3.3 ps at SS, +5.1 ps at TT, +1.8 ps at FF (queue SRAM enable) | r24, b69ae73 |
+| control and core trees within 20 ps at SS and FF | control tree 11.2 ps after the core tree at SS, 8.7 ps before it at FF (mean arrivals, sign-off extraction) | r24, b69ae73 |
+| clock-pin slew at TT at most 60 ps | 26.1 ps; 0 of 8,412 pins over 60 ps, none over 50 ps | r24, b69ae73 |
+| data slew at most 320 ps | worst 305.1 ps at SS (`scan_out_buffer_4/A`), 0 pins over | r24, b69ae73 |
+| one match every 28 cycles with tiles resident | 28 cycles per match | r24, b69ae73 (bench) |
+| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r24, b69ae73 |
+| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,872 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r24, b69ae73 |
+| line and branch coverage at least 90% | 99.9% and 99.9% | r24, b69ae73 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r24, b69ae73 |
+| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r24, b69ae73 |
+| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r24, b69ae73 |
+| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 57.2% of the core after routing | r24, b69ae73 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | r24, b69ae73 |
+| idle power at most 15% of full rate | 11.8%, met (2.720 of 23.143 mW of standard-cell power) | r24, b69ae73 |
+| quarter rate at most 40% of full rate | 40.0%, met with no margin (9.253 of 23.143 mW) | r24, b69ae73 |
+| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r24, b69ae73 |
+| static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r24, b69ae73 |
+| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r24, b69ae73 |
+| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 27 passed, 7 not applicable | r24, b69ae73 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -81,7 +83,7 @@ Closed:
 - The bit-exact model (model/) writes the bench's cases (tests/cases/). The
   RTL is complete at full size with `LANES` = 32. The self-checking bench
   passes all twelve runs on the RTL and, from four start states, on the
-  synthesized and final netlists (run r23).
+  synthesized and final netlists (run r24).
 - The flow runs from synthesis to GDS under make: floorplan, power grid,
   scan stitched by location, placement, clock trees with balanced gated
   branches, global and detailed routing, the ECO stage on extracted wires,
@@ -95,35 +97,42 @@ Closed:
   pairing (arrays mapped before synthesis, run r18), quarter-rate power
   (stage clock gates, run r11), the VSS drop (grid halo, run r17), the
   control and core trees on extracted wires (ECO, runs r20 to r22), and the
-  recorded run (runs/signoff.csv, written by run r23).
+  recorded run (runs/signoff.csv, written by run r23 and rewritten unchanged
+  by run r24).
 - `make ci` runs the function checks beside the layout lane, in 18.1
   minutes at 3 threads (run r15).
 
 Open:
 - Quarter-rate power meets its limit with no margin: 40.0% of full rate
-  against at most 40% (run r23). The closure's aim of 37% at placement was
+  against at most 40% (run r24). The closure's aim of 37% at placement was
   missed (39.1%, run r11); the clock tree, hold buffers and ECO buffers add
   power that runs in every frame.
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
-  65,967 without buffers and ties (run r22). No allowed `LANES` value comes
+  65,967 without buffers and ties (run r24). No allowed `LANES` value comes
   near 50,000 cells (run r01).
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
-  logic, run r23). Ten survivors change nothing that a bench at the ports
+  logic, run r24). Ten survivors change nothing that a bench at the ports
   can see, among them the two that change only power (the image-A tile read
   in every cycle, the gather's load gate held open): the bench may not
   reach inside the design, and the mutant netlist has no SRAM enable or
   gated clock left to count (run r15). No bench check was added for them.
-- The ECO stage routes every signal net again from its guides (64 minutes
-  at 8 threads, run r22), since a route that kept the untouched nets' wires
+- The ECO stage routes every signal net again from its guides (55.5
+  minutes of detailed routing at 8 threads in run r24, 64.3 minutes in run
+  r22 on another machine), since a route that kept the untouched nets' wires
   did not converge (run r21). The reroute moved hold by up to 6 ps, which
   the Vt trim repaired only because the path held a low-threshold cell.
 - Two report lines count the entries of the wires' encoding, not their
   length: `signal wire length` in `build/krh/reports/5_eco.txt` and
   `signal wiring ... dbu` in the final stage's log. The final stage only
   compares its two counts; the routed length is sign-off's `wire_length_um`.
-- The figures come from run r22 (a clean checkout through the ECO stage)
-  continued by run r23 (the Vt trim, the final stage and the whole
-  sign-off), not from one uninterrupted run of the release commit.
+- The timing models are optimistic on the inputs: against the block's own
+  port timing their input setup margins are 88 to 129 ps larger at SS and
+  their input hold margins 10 to 52 ps larger (run r24, integration notes,
+  *Timing models against the block's own timing*). The cause beyond the
+  constraints' driving cell was not traced. With a step at the pin in place
+  of that driving cell, the worst input of three interfaces misses hold, by
+  up to 22.9 ps (`scan_in[23]` at SS); block sign-off keeps the driving
+  cell and passes.
 - No chip-level timing has been run with the timing models, and no SRAM
   layout has been merged (integration notes, *What was not checked*).
 
@@ -157,6 +166,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff` (or `make`) | every stage from synthesis to GDS (with the ECO stage and the Vt trim after routing), then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs and the hand-off views; it fails if any part does |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `trim`, `final` | the flow up to that stage; reports in `build/krh/reports/` |
 | `make views` | the hand-off views in `build/krh/views/` |
+| `make port-slacks` | the block's worst port slack per interface at SS and FF, with and without the driving cell (not a sign-off part) |
+| `make views-tables RUN=r24 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port slacks |
 | `make scan-flush`, `reset-sim`, `own-checks`, `power` | one own check on the final layout |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
@@ -168,7 +179,7 @@ side by side; it took 18.1 minutes at 3 threads (run r15).
 
 These stand beside `signoff` and are the project's own. Each was seen to fail
 on a broken input (targets ending in `-broken`, runs r06 and r09, and again
-on the release layout in run r23).
+on the release layout in runs r23 and r24).
 
 | check | what it judges |
 |---|---|
