@@ -137,6 +137,11 @@ Own checks
   1, fakeram7_64x256 1, fakeram_256x128 6``), and every broken view is
   refused.
 
+Layout picture of the final database: doc/images/krh_final.png, made by
+flow/picture.py in this run (``build/krh/reports/final.png``). Its image
+data equal those of the picture of run r23; only the PNG's time stamps
+differ.
+
 Port slacks against the timing models
 -------------------------------------
 
