@@ -161,6 +161,13 @@ database with constraints that have no port delays, stopped naming every
 interface without a timed path; and ``flow/views_tables.py`` stops on an
 unparsed line of a slack report.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ad4a0bc (the records and documents of
+this run added to b69ae73) with an empty HOME and a plain PATH ended in
+``ci: every part passed`` after 13 minutes 39 seconds (``real 13m38.836s``).
+
 What it decided
 ---------------
 

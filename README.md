@@ -173,7 +173,8 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 `build/` holds every result. Each stage reruns when the content of its
 inputs changes. `make ci` runs the function checks and the layout parts
-side by side; it took 18.1 minutes at 3 threads (run r15).
+side by side; it took 18.1 minutes at 3 threads (run r15) and 13.6 minutes
+from a fresh clone with an empty HOME (run r24).
 
 ## Own checks
 
