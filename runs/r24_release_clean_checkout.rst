@@ -168,6 +168,21 @@ CI
 this run added to b69ae73) with an empty HOME and a plain PATH ended in
 ``ci: every part passed`` after 13 minutes 39 seconds (``real 13m38.836s``).
 
+At the closing commit
+---------------------
+
+The same work area was then moved to commit 0f0b8b4 (this record, the
+documents and the port-slack report added to b69ae73), and
+``make signoff NUM_THREADS=8`` ran again from 03:51 to 04:12 UTC. No content
+stamp changed, so no stage was rebuilt; the whole sign-off and every own
+check ran again and ended in::
+
+    SIGNOFF PASS krh: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff: every part ran to its end
+
+with the same figures. (A first start of this step, at 03:49, ran on a work
+area with an uncommitted change and was stopped after a minute.)
+
 What it decided
 ---------------
 

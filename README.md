@@ -30,7 +30,9 @@ rows, which sign-off does not judge: the cell count against the planned
 size, and quarter-rate power against the closure's aim of 37%. The release
 commit carries the tag `v1.0`; it differs from commit b69ae73, which run
 r24 built, only in documents, run records and the port-slack report
-(`make port-slacks`), which `make signoff` does not run.
+(`make port-slacks`), which `make signoff` does not run. In the same work
+area at commit 0f0b8b4, `make signoff` rebuilt no stage (every content
+stamp held) and passed again (run r24 record).
 
 The flow after the freeze (see the specification, *RTL freeze*) adds four
 stage clock gates for quarter-rate power (run r11), registered tile write
