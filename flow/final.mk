@@ -198,16 +198,16 @@ views-tables: $(REPORTS)/views_readback.txt flow/views_tables.py \
 .PHONY: port-slacks
 port-slacks: $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
 
+# Arguments: corner, PORT_DRIVING_CELL, report, log name
+run_port_slacks = @test "$(words $(VIEW_LIBS_$(1)))" -gt 0 || { echo "port-slacks: no Liberty files for corner $(1)"; exit 1; }; \
+	PORT_LIBS="$(VIEW_LIBS_$(1))" PORT_CORNER=$(1) PORT_DRIVING_CELL=$(2) PORT_SPEF=$(VIEWS)/krh.spef FINAL_DB=$(BUILD)/6_final.odb \
+	  SDC_FILE=$(SDC_FILE) PORT_REPORT=$(3) $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/$(4).log 2>&1 \
+	  || { rm -f $(3); tail -5 $(LOGS)/$(4).log; exit 1; }; \
+	! grep -E "ERROR|Error" $(LOGS)/$(4).log || { rm -f $(3); echo "port-slacks: errors in $(LOGS)/$(4).log"; exit 1; }; \
+	cat $(3)
+
 $(REPORTS)/port_slacks_%_nodriver.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
-	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "port-slacks: no Liberty files for corner $*"; exit 1; }
-	PORT_LIBS="$(VIEW_LIBS_$*)" PORT_CORNER=$* PORT_DRIVING_CELL=0 PORT_SPEF=$< FINAL_DB=$(BUILD)/6_final.odb SDC_FILE=$(SDC_FILE) PORT_REPORT=$@ \
-	  $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/port_slacks_$*_nodriver.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/port_slacks_$*_nodriver.log; exit 1; }
-	@! grep -E "ERROR|Error" $(LOGS)/port_slacks_$*_nodriver.log || { rm -f $@; echo "port-slacks: errors in $(LOGS)/port_slacks_$*_nodriver.log"; exit 1; }
-	@cat $@
+	$(call run_port_slacks,$*,0,$@,port_slacks_$*_nodriver)
 
 $(REPORTS)/port_slacks_%.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
-	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "port-slacks: no Liberty files for corner $*"; exit 1; }
-	PORT_LIBS="$(VIEW_LIBS_$*)" PORT_CORNER=$* PORT_SPEF=$< FINAL_DB=$(BUILD)/6_final.odb SDC_FILE=$(SDC_FILE) PORT_REPORT=$@ \
-	  $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/port_slacks_$*.log 2>&1 || { rm -f $@; tail -5 $(LOGS)/port_slacks_$*.log; exit 1; }
-	@! grep -E "ERROR|Error" $(LOGS)/port_slacks_$*.log || { rm -f $@; echo "port-slacks: errors in $(LOGS)/port_slacks_$*.log"; exit 1; }
-	@cat $@
+	$(call run_port_slacks,$*,1,$@,port_slacks_$*)
