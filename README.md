@@ -25,12 +25,15 @@ layout, ended in `SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, ant
 unchanged). The project's own checks pass on the same layout: scan flush,
 reset simulation, own layout checks and their broken-input runs, the three
 power runs and the hand-off views with their read-back (run r24).
-signoff/pending holds no sign-off row. It lists two of the project's own
-rows, which sign-off does not judge: the cell count against the planned
-size, and quarter-rate power against the closure's aim of 37%. The release
-commit carries the tag `v1.0`; it differs from commit b69ae73, which run
-r24 built, only in documents, run records and the port-slack report
-(`make port-slacks`), which `make signoff` does not run. In the same work
+signoff/pending holds no sign-off row. It lists every open item below as
+one of the project's own rows (key `project:...`), with its figure and run,
+which sign-off does not judge: the cell count, the quarter-rate aim, the
+two power-only mutants, the timing models' input margins, the ECO's full
+reroute, the two wire-count report lines and the chip-level work not run
+here. The release commit carries the tag `v1.0`; it differs from commit
+b69ae73, which run r24 built, only in documents, run records, the project
+rows of signoff/pending and the port-slack report (`make port-slacks`),
+which `make signoff` does not run. In the same work
 area at commit 0f0b8b4, `make signoff` rebuilt no stage (every content
 stamp held) and passed again (run r24 record).
 
