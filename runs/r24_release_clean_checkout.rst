@@ -111,6 +111,30 @@ Sign-off figures (``build/signoff/krh/report.json``)
    * - function
      - bench 16 of 16 items; gate-level bench 24 of 24; coverage 99.92% of lines, 99.85% of branches; mutants 26 of 30 and 14 of 20 (at the bar)
 
+Excerpts
+--------
+
+Items of ``build/signoff/krh/report.json`` (status, item, text)::
+
+    pass lines 99.92 % (at least 90), 1245 of 1246 covered; not rtl/krh_regs.sv:158; see build/signoff/krh/coverage/uncovered.txt
+    pass branches 99.851 % (at least 90), 669 of 670 covered; not rtl/krh_regs.sv:158 (case); see build/signoff/krh/coverage/uncovered.txt
+    pass all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent); see build/signoff/krh/mutants/mutants.csv
+    pass control 70 % (at least 70), 14 of 20 caught (0 others proved equivalent); see build/signoff/krh/mutants/mutants.csv
+    pass drop/VDD 0.97843 % (at most 2), 6.85 mV at u_front.u_queue.u_queue_ram.u_macro (26.504, 36.72)
+    pass drop/VSS 0.89629 % (at most 2), 6.27 mV at u_front.u_queue.u_queue_ram.u_macro (26.504, 36.336)
+    pass setup/func/SS 0.00267 ns (at least 0), u_core.u_correlator.g_group[1].window[1][5]_reg/QN to u_core.u_correlator.g_group[1].product[1][11]_reg/D
+    pass output_setup/func/SS 0.025178 ns (at least 0), u_core.u_output.u_fifo.read_pointer[0]_reg/QN to match_out_data[6]
+    pass hold/func/SS 0.003343 ns (at least 0), u_core.u_output.u_fifo.entry[123]_reg/QN to u_core.u_output.u_fifo.read_pointer[1]_reg/SI
+    pass hold/func/FF 0.001786 ns (at least 0), u_front.u_queue.read_data_valid_reg/QN to u_front.u_queue.u_queue_ram.u_macro/ce_in
+    pass output_hold/func/FF 0.03678 ns (at least 0), u_noc.noc_out[28]_reg/QN to noc_out[28]
+    pass port_skew/func/SS/clk 0.027834 ns (at most 0.046875), u_core.u_engine.g_lane[30].u_lane.weight_reg[2]_reg/CLK at 0.4722, mean 0.5001; 0 of 1375 port registers over
+    pass port_skew/func/SS/ctl_clk 0.015652 ns (at most 0.09375), u_regs.s_axil_rdata[21]_reg/CLK at 0.4956, mean 0.5112; 0 of 313 port registers over
+    pass slew/func/TT 26.149 ps (at most 60), u_front.u_reader.beat_data[115]_reg/CLK; 0 of 8412 pins over
+
+From the same report, one line of ``figures``::
+
+    synth_cells=70377 die_area_um2=38497 core_area_um2=36774 cell_area_um2=10536 wire_length_um=5.0184e+05 power_mw=64.924 period_ns=0.9375 setup_slack_ns=0.00267 hold_slack_ns=0.001786 timed_endpoints=37026
+
 Own checks
 ----------
 
