@@ -207,6 +207,19 @@ check ran again and ended in::
 with the same figures. (A first start of this step, at 03:49, ran on a work
 area with an uncommitted change and was stopped after a minute.)
 
+Release bars with every open item listed
+----------------------------------------
+
+After signoff/pending took a project row for every open item (commit
+688a02f), ``signoff run signoff/krh.toml --release -j 8 --out
+build/signoff/release2`` ran again in the same work area at that commit,
+from 04:31 UTC, and ended in::
+
+    SIGNOFF PASS krh: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` on a fresh clone of 688a02f with an empty HOME ended in
+``ci: every part passed`` after 15 minutes 43 seconds.
+
 What it decided
 ---------------
 
