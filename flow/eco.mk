@@ -13,11 +13,16 @@ eco: $(BUILD)/5_eco.odb
 $(STAMPS)/eco.hash: | $(STAMPS)/.folders
 $(STAMPS)/eco.hash: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ --set "GRT_ADJUSTMENT=$(GRT_ADJUSTMENT)" $(BUILD)/5_route.odb $(SDC_FILE) $(RCX_RULES) \
-	  flow/corners.tcl flow/eco.tcl
+	  flow/corners.tcl flow/eco.tcl flow/wire_length.py
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.hash
 	ECO_STEP=repair RCX_RULES=$(RCX_RULES) $(RUN_OPENROAD) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 \
 	  || { tail -20 $(LOGS)/5_eco.log; exit 1; }
+	$(RUN_PYTHON) flow/wire_length.py --line "signal wire length: {} um before the ECO, {} um after" \
+	  $(BUILD)/5_route.odb $(BUILD)/5_eco.odb > $(LOGS)/5_eco_length.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/5_eco_length.log; exit 1; }
+	@grep "^signal wire length: " $(LOGS)/5_eco_length.log | tee -a $(REPORTS)/5_eco.txt | grep -q . \
+	  || { rm -f $@; echo "eco: no wire length in $(LOGS)/5_eco_length.log"; exit 1; }
 	ECO_STEP=report RCX_RULES=$(RCX_RULES) $(RUN_OPENROAD) flow/eco.tcl > $(LOGS)/5_eco_report.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/5_eco_report.log; exit 1; }
 

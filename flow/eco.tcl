@@ -267,11 +267,9 @@ foreach inst [$block getInsts] {
 # the old wires, and reached two million violations in its first iteration
 # (run r21).
 set unwired 0
-set length_before 0
 foreach net [signal_nets $block] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    incr length_before [$wire length]
     odb::dbWire_destroy $wire
     incr unwired
   }
@@ -319,18 +317,10 @@ set violations [router_violations $drc_report]
 set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.txt]
 
 # RESULT
-set length_after 0
-foreach net [signal_nets $block] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr length_after [$wire length]
-  }
-}
-set units [$block getDbUnitsPerMicron]
+# The routed wire length before and after is added to the report by
+# flow/wire_length.py once the database is written (flow/eco.mk).
 set file [open $summary a]
 foreach line [list \
-  [format "signal wire length: %.1f um before the ECO, %.1f um after" \
-    [expr {double($length_before) / $units}] [expr {double($length_after) / $units}]] \
   "router violations: $violations" \
   "nets with antenna violations: $antenna_nets"] {
   puts $line

@@ -7,9 +7,13 @@ proc fail {message} {
   puts "FINAL FAIL: $message"
 }
 
+# Routed signal nets and the size of their wire encodings. Fill must leave
+# both unchanged. The encoding size is no length: the routed length is
+# written to the log by flow/wire_length.py once the database is written
+# (flow/final.mk).
 proc wiring {block} {
   set nets 0
-  set length 0
+  set entries 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -17,20 +21,20 @@ proc wiring {block} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       incr nets
-      incr length [$wire length]
+      incr entries [$wire length]
     }
   }
-  return [list $nets $length]
+  return [list $nets $entries]
 }
 
 # FILLER CELLS
 set wiring_before [wiring $block]
 filler_placement $::env(FILL_CELLS)
 set wiring_after [wiring $block]
-puts "signal wiring before fill: [lindex $wiring_before 0] nets, [lindex $wiring_before 1] dbu"
-puts "signal wiring after fill: [lindex $wiring_after 0] nets, [lindex $wiring_after 1] dbu"
 if {$wiring_before ne $wiring_after} {
-  fail "signal wiring changed during fill"
+  fail "signal wiring changed during fill: [lindex $wiring_before 0] routed nets before, [lindex $wiring_after 0] after"
+} else {
+  puts "signal wiring unchanged by fill: [lindex $wiring_after 0] routed nets"
 }
 
 # SUPPLIES
