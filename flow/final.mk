@@ -16,12 +16,16 @@ VIEW_COUNTS := $(OBJECTS)/view_counts.txt
 final: $(BUILD)/6_final.gds
 
 $(STAMPS)/final.hash: $(FINAL_INPUT_DB) FORCE | $(STAMPS)/.folders
-	@$(STAMP) $@ --set "FILL_CELLS=$(FILL_CELLS)" $(FINAL_INPUT_DB) flow/final.tcl
+	@$(STAMP) $@ --set "FILL_CELLS=$(FILL_CELLS)" $(FINAL_INPUT_DB) flow/final.tcl flow/wire_length.py
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/final.hash
 	FINAL_INPUT_DB=$(FINAL_INPUT_DB) FILL_CELLS="$(FILL_CELLS)" FINAL_DB=$(BUILD)/6_final.odb FINAL_DEF=$(BUILD)/6_final.def \
 	  FINAL_NETLIST=$(BUILD)/6_final.v $(RUN_OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 \
 	  || { rm -f $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v; tail -20 $(LOGS)/6_final.log; exit 1; }
+	$(RUN_PYTHON) flow/wire_length.py --line "signal wire length: {} um" $(BUILD)/6_final.odb >> $(LOGS)/6_final.log 2>&1 \
+	  || { rm -f $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v; tail -20 $(LOGS)/6_final.log; exit 1; }
+	@grep "^signal wire length: " $(LOGS)/6_final.log || { rm -f $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v; \
+	  echo "final: no wire length in $(LOGS)/6_final.log"; exit 1; }
 
 # GDS
 # The SRAMs have no layout in the kit and stay empty cells. Every other
@@ -42,7 +46,8 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 # HAND-OFF VIEWS
 .PHONY: views-broken views-tables
 
-VIEW_FILES := krh.gds krh.lef krh.v krh.spef krh_ss.lib krh_ff.lib krh_func.sdc krh_shift.sdc
+VIEW_LIBERTY := krh_ss.lib krh_ff.lib krh_ss_min.lib krh_ff_min.lib
+VIEW_FILES := krh.gds krh.lef krh.v krh.spef $(VIEW_LIBERTY) krh_func.sdc krh_shift.sdc
 
 # Files left from older view sets are removed, so the folder holds the
 # hand-off and nothing else.
@@ -93,17 +98,39 @@ $(VIEWS)/krh.spef: $(BUILD)/6_final.odb flow/views.tcl $(RCX_RULES) $(VIEW_COUNT
 	  echo "views: krh.spef has $$nets nets"
 
 # TIMING MODELS
+# OpenSTA's model writer, one corner a session, gives the model's pins,
+# clock tree arcs and load tables. Its port arcs leave out the constraints'
+# derates and the reference register of the port budgets, so
+# flow/view_arcs.py replaces every port arc by the value of the block's own
+# port timing (make port-slacks). Each corner has a max view and a min view
+# (read_liberty -min), which differ only in the clock-to-output tables.
 VIEW_LIBS_ss := $(SLOW_LIBS)
 VIEW_LIBS_ff := $(FAST_LIBS)
+.SECONDARY: $(foreach corner,ss ff,$(OBJECTS)/krh_$(corner)_writer.lib $(REPORTS)/port_arcs_$(corner).txt)
 
-$(VIEWS)/krh_%.lib: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/views.tcl $(VIEW_COUNTS)
+$(OBJECTS)/krh_%_writer.lib: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/views.tcl $(VIEW_COUNTS)
 	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "views: no Liberty files for corner $*"; rm -f $@; exit 1; }
 	$(call run_view,timing,VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$< VIEW_LIB=$@ VIEW_LIBRARY=krh_$* \
-	  VIEW_ARRIVALS=$(OBJECTS)/view_arrivals_$*.txt SDC_FILE=$(SDC_FILE),views_timing_$*)
-	@pins=$$(grep -o '^ *pin("[^"]*")' $@ | sort -u | wc -l); ports=$$(( $(call count_of,signal_ports) + $(call count_of,supply_ports) )); \
-	  test "$$(grep -c '^ *cell *("$(DESIGN_TOP)")' $@)" -eq 1 -a "$$pins" -eq "$$ports" \
-	  || { echo "views: $@ has $$pins pins for $$ports ports, or no cell $(DESIGN_TOP)"; rm -f $@; exit 1; }; \
-	  echo "views: krh_$*.lib has $$pins pins"
+	  SDC_FILE=$(SDC_FILE),views_timing_$*)
+
+# Arguments: corner, target, extra options
+define write_liberty
+$(PYTHON_EXE) flow/view_arcs.py write --liberty $(OBJECTS)/krh_$(1)_writer.lib --arcs $(REPORTS)/port_arcs_$(1).txt \
+  --out $(2) $(3) > $(LOGS)/views_arcs_$(notdir $(2)).log 2>&1 || { rm -f $(2); cat $(LOGS)/views_arcs_$(notdir $(2)).log; exit 1; }
+@cat $(LOGS)/views_arcs_$(notdir $(2)).log
+@pins=$$(grep -o '^ *pin("[^"]*")' $(2) | sort -u | wc -l); ports=$$(( $(call count_of,signal_ports) + $(call count_of,supply_ports) )); \
+  test "$$(grep -c '^ *cell *("$(DESIGN_TOP)")' $(2))" -eq 1 -a "$$pins" -eq "$$ports" \
+  || { echo "views: $(2) has $$pins pins for $$ports ports, or no cell $(DESIGN_TOP)"; rm -f $(2); exit 1; }; \
+  echo "views: $(notdir $(2)) has $$pins pins"
+endef
+
+$(VIEWS)/krh_ss.lib $(VIEWS)/krh_ff.lib: $(VIEWS)/krh_%.lib: $(OBJECTS)/krh_%_writer.lib $(REPORTS)/port_arcs_%.txt \
+	  flow/view_arcs.py $(VIEW_COUNTS)
+	$(call write_liberty,$*,$@,--arrivals $(OBJECTS)/view_arrivals_$*.txt)
+
+$(VIEWS)/krh_ss_min.lib $(VIEWS)/krh_ff_min.lib: $(VIEWS)/krh_%_min.lib: $(OBJECTS)/krh_%_writer.lib \
+	  $(REPORTS)/port_arcs_%.txt flow/view_arcs.py $(VIEW_COUNTS)
+	$(call write_liberty,$*,$@,--min)
 
 # CONSTRAINTS
 # One file per mode, from the same constraints with the mode switch set
@@ -138,6 +165,8 @@ $(call read_back_gds,$(1)/krh.gds,$(4)_gds,$(3)); \
 $(call read_back,lef,$(1)/krh.lef,,$(4)_lef,$(3)); \
 $(call read_back,liberty,$(1)/krh_ss.lib,READBACK_LIBS="$(SLOW_LIBS)" READBACK_LIBRARY=krh_ss,$(4)_lib_ss,$(3)); \
 $(call read_back,liberty,$(1)/krh_ff.lib,READBACK_LIBS="$(FAST_LIBS)" READBACK_LIBRARY=krh_ff,$(4)_lib_ff,$(3)); \
+$(call read_back,liberty,$(1)/krh_ss_min.lib,READBACK_LIBS="$(SLOW_LIBS)" READBACK_LIBRARY=krh_ss_min,$(4)_lib_ss_min,$(3)); \
+$(call read_back,liberty,$(1)/krh_ff_min.lib,READBACK_LIBS="$(FAST_LIBS)" READBACK_LIBRARY=krh_ff_min,$(4)_lib_ff_min,$(3)); \
 $(call read_back,netlist,$(1)/krh.v,READBACK_LIBS="$(SLOW_LIBS)",$(4)_netlist,$(3)); \
 $(call read_back,parasitics,$(1)/krh.spef,READBACK_LIBS="$(SLOW_LIBS)" READBACK_NETLIST=$(2),$(4)_spef,$(3)); \
 $(call read_back,constraints,$(1)/krh_func.sdc,READBACK_LIBS="$(SLOW_LIBS)" READBACK_NETLIST=$(2),$(4)_sdc_func,$(3)); \
@@ -160,6 +189,8 @@ views-broken: $(REPORTS)/views_readback.txt
 	  $(VIEWS)/krh.lef > $(BROKEN_VIEWS)/krh.lef
 	head -n $$(( $$(wc -l < $(VIEWS)/krh_ss.lib) / 2 )) $(VIEWS)/krh_ss.lib > $(BROKEN_VIEWS)/krh_ss.lib
 	sed 's/^  cell ("$(DESIGN_TOP)")/  cell ("$(DESIGN_TOP)_block")/' $(VIEWS)/krh_ff.lib > $(BROKEN_VIEWS)/krh_ff.lib
+	sed '0,/^library (krh_ss_min)/ s//library (krh_ss)/' $(VIEWS)/krh_ss_min.lib > $(BROKEN_VIEWS)/krh_ss_min.lib
+	sed '0,/pin("clk")/ s//pin("clk_in")/' $(VIEWS)/krh_ff_min.lib > $(BROKEN_VIEWS)/krh_ff_min.lib
 	sed '0,/ SDFHx1_ASAP7_75t_R / s// SDFHx9_ASAP7_75t_R /' $(VIEWS)/krh.v > $(BROKEN_VIEWS)/krh.v
 	sed '0,/^\*1 / s/^\*1 .*/*1 no_such_net/' $(VIEWS)/krh.spef > $(BROKEN_VIEWS)/krh.spef
 	sed '0,/-reference_pin \[get_pins {/ s//-reference_pin [get_pins {no_such_register\//' $(VIEWS)/krh_func.sdc > $(BROKEN_VIEWS)/krh_func.sdc
@@ -179,35 +210,108 @@ views-broken: $(REPORTS)/views_readback.txt
 # UPDATE=doc/integration.rst).
 VIEW_TABLE_INPUTS = --lef $(VIEWS)/krh.lef --run $(RUN) \
 	  $(foreach corner,ss ff,--lib $(corner) $(VIEWS)/krh_$(corner).lib $(OBJECTS)/view_arrivals_$(corner).txt \
-	  --slacks $(corner) $(REPORTS)/port_slacks_$(corner).txt \
-	  --slacks-nodriver $(corner) $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
+	  --min-lib $(corner) $(VIEWS)/krh_$(corner)_min.lib \
+	  --slacks $(corner) $(REPORTS)/port_slacks_$(corner).txt --arcs $(corner) $(REPORTS)/port_arcs_$(corner).txt)
 
 views-tables: $(REPORTS)/views_readback.txt flow/views_tables.py \
-	  $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
+	  $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_arcs_$(corner).txt)
 	@test -n "$(RUN)" || { echo "views-tables: name the run, as in RUN=r09"; exit 1; }
 	$(PYTHON_EXE) flow/views_tables.py $(VIEW_TABLE_INPUTS) > $(REPORTS)/views_tables.rst
 	@echo "views-tables: $(REPORTS)/views_tables.rst"
 	$(if $(UPDATE),$(PYTHON_EXE) flow/views_tables.py $(VIEW_TABLE_INPUTS) --update $(UPDATE))
 
-# PORT SLACKS OF THE BLOCK
-# The block's own worst slack per interface and check at SS and FF, from the
-# final database with the views' SPEF, one corner a session, for comparison
-# with the margins of the timing models in the integration notes
-# (make port-slacks). Not a sign-off part. The _nodriver reports time the
-# inputs without the driving cell, as the models are written.
-.PHONY: port-slacks
-port-slacks: $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_slacks_$(corner)_nodriver.txt)
+# PORT TIMING OF THE BLOCK
+# The block's own port timing at SS and FF, from the final database with the
+# views' SPEF and the functional constraints (driving cell and loads
+# included), one corner a session: the worst slack of each interface and
+# check, and the parts of the worst path of every port arc, from which the
+# timing models' port arcs are written.
+.PHONY: port-slacks views-compare views-compare-broken
+port-slacks: $(foreach corner,ss ff,$(REPORTS)/port_slacks_$(corner).txt $(REPORTS)/port_arcs_$(corner).txt)
 
-# Arguments: corner, PORT_DRIVING_CELL, report, log name
-run_port_slacks = @test "$(words $(VIEW_LIBS_$(1)))" -gt 0 || { echo "port-slacks: no Liberty files for corner $(1)"; exit 1; }; \
-	PORT_LIBS="$(VIEW_LIBS_$(1))" PORT_CORNER=$(1) PORT_DRIVING_CELL=$(2) PORT_SPEF=$(VIEWS)/krh.spef FINAL_DB=$(BUILD)/6_final.odb \
-	  SDC_FILE=$(SDC_FILE) PORT_REPORT=$(3) $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/$(4).log 2>&1 \
-	  || { rm -f $(3); tail -5 $(LOGS)/$(4).log; exit 1; }; \
-	! grep -E "ERROR|Error" $(LOGS)/$(4).log || { rm -f $(3); echo "port-slacks: errors in $(LOGS)/$(4).log"; exit 1; }; \
-	cat $(3)
+$(REPORTS)/port_slacks_%.txt $(REPORTS)/port_arcs_%.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
+	@test "$(words $(VIEW_LIBS_$*))" -gt 0 || { echo "port-slacks: no Liberty files for corner $*"; exit 1; }
+	PORT_LIBS="$(VIEW_LIBS_$*)" PORT_CORNER=$* PORT_SPEF=$(VIEWS)/krh.spef FINAL_DB=$(BUILD)/6_final.odb \
+	  SDC_FILE=$(SDC_FILE) PORT_REPORT=$(REPORTS)/port_slacks_$*.txt PORT_ARCS=$(REPORTS)/port_arcs_$*.txt \
+	  $(RUN_OPENROAD) flow/port_slacks.tcl > $(LOGS)/port_slacks_$*.log 2>&1 \
+	  || { rm -f $(REPORTS)/port_slacks_$*.txt $(REPORTS)/port_arcs_$*.txt; tail -5 $(LOGS)/port_slacks_$*.log; exit 1; }
+	@! grep -E "ERROR|Error" $(LOGS)/port_slacks_$*.log \
+	  || { rm -f $(REPORTS)/port_slacks_$*.txt $(REPORTS)/port_arcs_$*.txt; echo "port-slacks: errors in $(LOGS)/port_slacks_$*.log"; exit 1; }
+	@cat $(REPORTS)/port_slacks_$*.txt
 
-$(REPORTS)/port_slacks_%_nodriver.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
-	$(call run_port_slacks,$*,0,$@,port_slacks_$*_nodriver)
+# COMPARISON OF THE VIEWS WITH THE BLOCK'S PORT TIMING
+# Every port arc of the four Liberty views against the block's own port
+# timing (flow/view_arcs.py check): an arc optimistic by more than 0.01 ps
+# (rounding of the written times), an arc that the block times and the view
+# lacks, or one that the view has and the block does not time fails.
+# Arguments: corner, view file, report, extra options
+compare_view = $(PYTHON_EXE) flow/view_arcs.py check --liberty $(2) --arcs $(REPORTS)/port_arcs_$(1).txt \
+	  --slacks $(REPORTS)/port_slacks_$(1).txt --report $(3) $(4)
 
-$(REPORTS)/port_slacks_%.txt: $(VIEWS)/krh.spef $(BUILD)/6_final.odb $(SDC_FILE) flow/port_slacks.tcl
-	$(call run_port_slacks,$*,1,$@,port_slacks_$*)
+VIEW_COMPARISONS := $(foreach corner,ss ff,$(REPORTS)/views_compare_$(corner).txt $(REPORTS)/views_compare_$(corner)_min.txt)
+
+views-compare: $(VIEW_COMPARISONS)
+	@cat $^
+
+$(REPORTS)/views_compare_ss.txt $(REPORTS)/views_compare_ff.txt: $(REPORTS)/views_compare_%.txt: $(VIEWS)/krh_%.lib \
+	  $(REPORTS)/port_arcs_%.txt $(REPORTS)/port_slacks_%.txt flow/view_arcs.py
+	@$(call compare_view,$*,$<,$@.part,) || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+$(REPORTS)/views_compare_ss_min.txt $(REPORTS)/views_compare_ff_min.txt: $(REPORTS)/views_compare_%_min.txt: \
+	  $(VIEWS)/krh_%_min.lib $(REPORTS)/port_arcs_%.txt $(REPORTS)/port_slacks_%.txt flow/view_arcs.py
+	@$(call compare_view,$*,$<,$@.part,--min) || { cat $@.part; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
+# One copy of the SS max view with the first setup arc of match_in_valid
+# 1 ps smaller, one of the FF min view with the first clock-to-output table
+# of match_out_valid 1 ps longer: the comparison must fail on each, at that
+# arc.
+BROKEN_COMPARE := $(BUILD)/views_compare_broken
+views-compare-broken: $(VIEW_COMPARISONS)
+	@rm -rf $(BROKEN_COMPARE) && mkdir -p $(BROKEN_COMPARE)
+	awk '/pin\("match_in_valid"\)/ {port = 1} !done && port && /timing_type : setup_rising;/ {armed = 1} \
+	  armed && /values\("/ {match($$0, /"[^"]+"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
+	  sub(/"[^"]+"/, "\"" sprintf("%.5f", value - 1.0) "\""); armed = 0; done = 1} {print}' \
+	  $(VIEWS)/krh_ss.lib > $(BROKEN_COMPARE)/krh_ss.lib
+	awk '/pin\("match_out_valid"\)/ {port = 1} !done && port && /timing_type : rising_edge;/ {armed = 1} \
+	  armed && /^ *values\("/ {match($$0, /"[^"]+"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+	  line = ""; for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", values[i] + 1.0); \
+	  sub(/"[^"]+"/, "\"" line "\""); armed = 0; done = 1} {print}' \
+	  $(VIEWS)/krh_ff_min.lib > $(BROKEN_COMPARE)/krh_ff_min.lib
+	@for view in ss:krh_ss.lib:setup_rising: ff:krh_ff_min.lib:rising_edge:--min; do \
+	  corner=$${view%%:*}; rest=$${view#*:}; file=$${rest%%:*}; rest=$${rest#*:}; arc=$${rest%%:*}; option=$${rest#*:}; \
+	  if $(call compare_view,$$corner,$(BROKEN_COMPARE)/$$file,$(BROKEN_COMPARE)/$$file.txt,$$option) > /dev/null 2>&1; then \
+	    echo "views-compare-broken: the broken $$file passed the comparison"; exit 1; fi; \
+	  grep -q "^FAIL .* $$arc .*optimistic by 1.0" $(BROKEN_COMPARE)/$$file.txt \
+	    || { echo "views-compare-broken: the broken $$file failed, but not at the changed arc"; cat $(BROKEN_COMPARE)/$$file.txt; exit 1; }; \
+	  grep "^FAIL .* $$arc " $(BROKEN_COMPARE)/$$file.txt; \
+	done; echo "views-compare-broken: both broken views failed at the changed arc"
+
+# TRACE OF THE MODEL WRITER'S PORT ARCS
+# The difference between OpenSTA's model writer's input arcs and the block's
+# own port timing, split into its parts on a few inputs of each interface
+# (flow/model_trace.tcl and flow/model_trace.py; make model-trace RUN=r25).
+# Not a sign-off part: its table goes into the run record.
+.PHONY: model-trace
+TRACE_PORTS := match_in_valid match_in_data[51] match_out_ready m_axi_rvalid m_axi_rresp[1] m_axi_rdata[110] \
+  noc_in[11] noc_in[181] s_axil_araddr[5] s_axil_wdata[22] scan_in[6] scan_in[16] scan_in[23]
+# Arguments: corner, state, endpoints of the full state (or nothing)
+run_trace = PORT_LIBS="$(VIEW_LIBS_$(1))" FINAL_DB=$(BUILD)/6_final.odb PORT_SPEF=$(VIEWS)/krh.spef SDC_FILE=$(SDC_FILE) \
+	  TRACE_STATE=$(2) TRACE_OUT=$(REPORTS)/model_trace_$(1)_$(2).txt TRACE_ENDPOINTS=$(3) TRACE_PORTS='$(TRACE_PORTS)' \
+	  $(RUN_OPENROAD) flow/model_trace.tcl > $(LOGS)/model_trace_$(1)_$(2).log 2>&1 \
+	  || { rm -f $(REPORTS)/model_trace_$(1)_$(2).txt; tail -5 $(LOGS)/model_trace_$(1)_$(2).log; exit 1; }
+
+model-trace: $(VIEWS)/krh.spef $(BUILD)/6_final.odb flow/model_trace.tcl flow/model_trace.py \
+	  $(foreach corner,ss ff,$(OBJECTS)/krh_$(corner)_writer.lib)
+	@test -n "$(RUN)" || { echo "model-trace: name the run, as in RUN=r25"; exit 1; }
+	$(call run_trace,ss,full,)
+	$(call run_trace,ss,nodriver,$(REPORTS)/model_trace_ss_full.txt)
+	$(call run_trace,ss,noderate,$(REPORTS)/model_trace_ss_full.txt)
+	$(call run_trace,ff,full,)
+	$(call run_trace,ff,nodriver,$(REPORTS)/model_trace_ff_full.txt)
+	$(call run_trace,ff,noderate,$(REPORTS)/model_trace_ff_full.txt)
+	$(PYTHON_EXE) flow/model_trace.py --run $(RUN) \
+	  $(foreach corner,ss ff,--corner $(corner) $(foreach state,full nodriver noderate,$(REPORTS)/model_trace_$(corner)_$(state).txt) \
+	  $(OBJECTS)/krh_$(corner)_writer.lib) > $(REPORTS)/model_trace.rst
+	@tail -1 $(REPORTS)/model_trace.rst

@@ -1,15 +1,35 @@
-# Worst port slacks of the block itself, per interface, at one corner a
-# session, from the final database, the views' SPEF and the functional
-# constraints with their driving cell and loads. The integration notes set
-# these beside the margins that the timing models give, to show how far the
-# models differ from the block's own timing.
+# The block's own port timing at one corner a session, from the final
+# database, the views' SPEF and the functional constraints with their driving
+# cell (BUFx4 on every input, the clock ports too) and their 5 fF loads.
+#
+# Two reports:
+# - PORT_REPORT: the worst slack of each interface and check, "interface
+#   check slack_ps port". The integration notes set these beside the margins
+#   that the timing models give.
+# - PORT_ARCS: the worst path of every port, transition at the port, check
+#   and pair of clocks, with the parts of the path that a timing model arc is
+#   made of (flow/view_arcs.py writes and checks the models' port arcs from
+#   them). Lines, all times in ps:
+#     clock NAME MEAN EARLY LATE REF_EARLY REF_LATE SLEW_RISE SLEW_FALL
+#       mean register clock arrival (signoff's mean_clock_arrival), the clock
+#       port's early and late arrival at its loads (the driving cell's
+#       delay), the early and late arrival at the reference register of the
+#       port budgets, and the late slew at the clock port
+#     input PORT RF CHECK CAPTURE LAUNCH SLACK DRIVE DATA LIBRARY CAPTURE_CLOCK
+#       RF is the data edge at the port; DRIVE the delay from the external
+#       arrival to the first pin inside (driving cell and port wire); DATA
+#       from there to the register; LIBRARY the setup or hold time; and
+#       CAPTURE_CLOCK the capturing register's clock arrival
+#     output PORT RF CHECK LAUNCH CAPTURE SLACK ARRIVAL
+#       ARRIVAL is the data arrival at the port, clock latency included
+#     excluded PORT REASON
 #
 # Environment: PORT_LIBS (the kit's and the SRAMs' Liberty of the corner),
-# FINAL_DB, PORT_SPEF, SDC_FILE, PORT_CORNER (name printed), PORT_REPORT, and
-# PORT_DRIVING_CELL=0 to time the inputs without the constraints' driving
-# cell, as the timing models are written (the default is 1).
-# Every line of the report is "interface check slack_ps port"; an interface
-# with no timed path fails the script.
+# FINAL_DB, PORT_SPEF, SDC_FILE, PORT_CORNER (name printed), PORT_REPORT,
+# PORT_ARCS. An interface with no timed path, a port of an interface with no
+# path, a reference register that cannot be found or a path that has not the
+# expected shape fails the script. A port without any timed path is listed as
+# excluded; flow/view_arcs.py fails where a model has an arc for it.
 
 suppress_message STA 1212
 foreach lib $::env(PORT_LIBS) {
@@ -22,11 +42,6 @@ read_spef $::env(PORT_SPEF)
 sta::set_path_divider /
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-set driving_cell [expr {[info exists ::env(PORT_DRIVING_CELL)] ? $::env(PORT_DRIVING_CELL) : 1}]
-if {$driving_cell ni {0 1}} {
-  error "port_slacks: PORT_DRIVING_CELL is '$driving_cell', not 0 or 1"
-}
-set ::krh_no_driving_cell [expr {!$driving_cell}]
 read_sdc $::env(SDC_FILE)
 set_operating_conditions -analysis_type on_chip_variation
 
@@ -72,7 +87,7 @@ proc worst_path {direction ports delay} {
 }
 
 set report [open $::env(PORT_REPORT) w]
-puts $report "# corner $::env(PORT_CORNER), driving cell on the inputs $driving_cell: interface check slack_ps port"
+puts $report "# corner $::env(PORT_CORNER), driving cell on the inputs: interface check slack_ps port"
 set missing {}
 foreach interface $interfaces {
   lassign $interface name patterns
@@ -110,3 +125,124 @@ if {$missing ne {}} {
   error "port_slacks: no timed path for: [join $missing {, }]"
 }
 puts "port_slacks: $::env(PORT_REPORT) written"
+
+# EVERY PORT ARC
+# Times of the timer's objects below are in seconds and are written in ps.
+proc ps {seconds} {
+  format %.3f [expr {$seconds * 1e12}]
+}
+
+set arcs [open $::env(PORT_ARCS) w]
+puts $arcs "# corner $::env(PORT_CORNER), driving cell on the inputs, times in ps (flow/port_slacks.tcl)"
+
+# Clocks: the mean arrival, the clock port's driving cell and the reference
+# register of the port budgets, which the constraints name through signoff's
+# at_mean_arrival
+foreach clock {clk ctl_clk} {
+  # The timer gives no net of a top port, so the database names it.
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set loads [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {$loads eq {}} {
+    error "port_slacks: the clock port $clock drives no pin"
+  }
+  # Early and late at the load that the clock reaches last
+  set early {}
+  set late {}
+  foreach pin $loads {
+    set pin_late [get_property $pin arrival_max_rise]
+    if {$late eq {} || $pin_late > $late} {
+      set late $pin_late
+      set early [get_property $pin arrival_min_rise]
+    }
+  }
+  set reference {}
+  foreach key [array names ::clock_arrival::chosen "$clock,*"] {
+    lappend reference $::clock_arrival::chosen($key)
+  }
+  if {[llength [lsort -unique $reference]] != 1} {
+    error "port_slacks: [llength $reference] reference registers for $clock in the constraints"
+  }
+  set reference [lindex $reference 0]
+  set port_pin [sta::get_port_pin [get_ports $clock]]
+  puts $arcs [format "clock %s %.3f %.3f %.3f %.3f %.3f %.3f %.3f" $clock [mean_clock_arrival $clock] \
+    $early $late [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
+    [get_property $port_pin slew_max_rise] [get_property $port_pin slew_max_fall]]
+}
+
+# Worst path of each capture clock (inputs) or launch clock (outputs) for
+# one port, edge at the port and check
+proc port_paths {direction port rf delay} {
+  if {$direction eq "input"} {
+    return [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1000 \
+              -endpoint_path_count 1 -sort_by_slack]
+  }
+  return [find_timing_paths -${rf}_to $port -path_delay $delay -group_path_count 1000 \
+            -endpoint_path_count 1 -sort_by_slack]
+}
+
+set counted 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  if {$name in {clk ctl_clk}} {
+    continue
+  }
+  set timed 0
+  foreach rf {rise fall} {
+    foreach {check delay} {setup max hold min} {
+      set seen {}
+      foreach path [port_paths $direction $port $rf $delay] {
+        set slack [get_property $path slack]
+        if {$slack eq "" || ![string is double -strict $slack]} {
+          continue
+        }
+        set launch [get_property $path startpoint_clock]
+        set capture [get_property $path endpoint_clock]
+        if {$launch eq "" || $capture eq ""} {
+          continue
+        }
+        set launch [get_name $launch]
+        set capture [get_name $capture]
+        if {[$path is_path_delay]} {
+          # A set_max_delay bound, as on the reset ports: no clocked arc
+          puts $arcs "excluded $name $rf $check path delay bound to $capture"
+          set timed 1
+          continue
+        }
+        # The worst path of a pair of clocks comes first.
+        if {[dict exists $seen "$launch $capture"]} {
+          continue
+        }
+        dict set seen "$launch $capture" 1
+        # Arrivals of the path's points count from the launching edge (the
+        # path's data arrival time adds the edge's offset between clocks).
+        set points [get_property $path points]
+        if {$direction eq "input"} {
+          if {[llength $points] < 2 || [get_full_name [get_property [lindex $points 0] pin]] ne $name} {
+            error "port_slacks: the $check path from $name does not start at the port"
+          }
+          set external [get_property [lindex $points 0] arrival]
+          set inside [get_property [lindex $points 1] arrival]
+          set arrival [get_property [lindex $points end] arrival]
+          puts $arcs [format "input %s %s %s %s %s %.3f %.3f %.3f %s %s" $name $rf $check $capture $launch $slack \
+            [expr {$inside - $external}] [expr {$arrival - $inside}] [ps [$path margin]] \
+            [ps [$path target_clk_delay]]]
+        } else {
+          if {[get_full_name [get_property [lindex $points end] pin]] ne $name} {
+            error "port_slacks: the $check path to $name does not end at the port"
+          }
+          puts $arcs [format "output %s %s %s %s %s %.3f %.3f" $name $rf $check $launch $capture $slack \
+            [get_property [lindex $points end] arrival]]
+        }
+        set timed 1
+        incr counted
+      }
+    }
+  }
+  if {!$timed} {
+    # Tied outputs, unread inputs and ports held by case analysis
+    puts $arcs "excluded $name - - no timed path"
+  }
+}
+close $arcs
+puts "port_slacks: $::env(PORT_ARCS) written, $counted port paths"

@@ -192,7 +192,10 @@ if {$step eq "parasitics"} {
 # TIMING MODEL
 # One corner a session. With both loaded, the fast model would get the slow
 # clock-to-output. The clock port's driving cell is left out because the
-# model would count it into every arc from the clock.
+# model would count it into every arc from the clock. The port arcs written
+# here are replaced by flow/view_arcs.py with the block's own port timing;
+# the pins, their capacitance, the clock tree arcs and the slopes of the
+# clock-to-output tables over load stay.
 if {$step eq "timing"} {
   suppress_message STA 1212
   foreach lib $::env(VIEW_LIBS) {
@@ -205,13 +208,6 @@ if {$step eq "timing"} {
   report_checks -path_delay min_max -format end
   write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name krh $::env(VIEW_LIB)
 
-  # Port budgets count from the mean clock arrival, which is kept beside the
-  # model to compare its arcs with the budgets.
-  set file [open $::env(VIEW_ARRIVALS) w]
-  foreach clock {clk ctl_clk} {
-    puts $file "$clock [mean_clock_arrival $clock]"
-  }
-  close $file
   exit
 }
 

@@ -34,10 +34,13 @@ def parse_arguments():
     parser.add_argument("--lef", required=True, help="the LEF view")
     parser.add_argument("--lib", nargs=3, action="append", metavar=("CORNER", "LIBERTY", "ARRIVALS"), required=True,
                         help="a Liberty view and the mean clock arrivals written with it")
-    parser.add_argument("--slacks", nargs=2, action="append", metavar=("CORNER", "REPORT"), default=[],
+    parser.add_argument("--min-lib", nargs=2, action="append", metavar=("CORNER", "LIBERTY"), required=True,
+                        help="the min view of a corner (clock-to-output of the hold paths)")
+    parser.add_argument("--slacks", nargs=2, action="append", metavar=("CORNER", "REPORT"), required=True,
                         help="the block's own port slacks of a corner (flow/port_slacks.tcl), set beside the models")
-    parser.add_argument("--slacks-nodriver", nargs=2, action="append", metavar=("CORNER", "REPORT"), default=[],
-                        help="the same without the driving cell on the inputs")
+    parser.add_argument("--arcs", nargs=2, action="append", metavar=("CORNER", "REPORT"), required=True,
+                        help="the block's port arc report of a corner (flow/port_slacks.tcl), for the delay of the "
+                             "driving cell to each input pin")
     parser.add_argument("--run", required=True, help="run name quoted in the output")
     parser.add_argument("--update", help="a document whose generated tables are replaced in place")
     return parser.parse_args()
@@ -157,31 +160,57 @@ def at_load(table):
     return y0 + (y1 - y0) * (LOAD_FF - x0) / (x1 - x0)
 
 
-def worst(arcs, patterns, clock, kind):
-    """Largest value of one arc kind over the interface's pins, and its pin"""
-    names = {"setup": ("setup_rising", ("rise_constraint", "fall_constraint")),
-             "hold": ("hold_rising", ("rise_constraint", "fall_constraint")),
-             "output": ("rising_edge", ("cell_rise", "cell_fall"))}
-    timing_type, tables = names[kind]
-    best = None
+def read_drives(path):
+    """{(port, edge, check, capture clock): delay of the driving cell to the pin} of an arc report"""
+    drives = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] == "input" and len(words) == 11:
+                key = (words[1], words[2], words[3], words[4])
+                drives[key] = max(float(words[7]), drives.get(key, float(words[7])))
+    return drives
+
+
+def extreme(arcs, patterns, clock, kind, margin_of):
+    """(largest arc value, its pin, smallest margin, its pin) over the interface's pins and both edges;
+    margin_of(pin, edge, value) gives the margin of one arc"""
+    names = {"setup": "setup_rising", "hold": "hold_rising", "output": "rising_edge"}
+    tables = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
+    largest = smallest = None
     for pin, pin_arcs in arcs.items():
         if not any(fnmatch(pin, pattern) for pattern in patterns):
             continue
         for arc in pin_arcs:
-            if arc["type"] != timing_type or arc["related"] != clock:
+            if arc["type"] != names[kind] or arc["related"] != clock:
                 continue
-            value = max(at_load(arc["tables"][name]) for name in tables if name in arc["tables"])
-            if best is None or value > best[0]:
-                best = (value, pin)
-    return best
+            for name, edge in tables.items():
+                if name not in arc["tables"]:
+                    continue
+                value = at_load(arc["tables"][name])
+                margin = margin_of(pin, edge, value)
+                if largest is None or value > largest[0]:
+                    largest = (value, pin)
+                if smallest is None or margin < smallest[0]:
+                    smallest = (margin, pin)
+    if largest is None:
+        return None
+    return largest + smallest
 
 
 def main():
     args = parse_arguments()
     rows_in, rows_out, rows_clock = [], [], []
     margins = {}
+    min_libs = dict(args.min_lib)
+    arc_reports = dict(args.arcs)
     for corner, path, arrivals_path in args.lib:
         arcs = read_arcs(path)
+        if corner not in min_libs or corner not in arc_reports:
+            print(f"views_tables.py: no min view or no arc report for corner {corner}", file=sys.stderr)
+            return 1
+        min_arcs = read_arcs(min_libs[corner])
+        drives = read_drives(arc_reports[corner])
         with open(arrivals_path) as stream:
             arrivals = {words[0]: float(words[1]) for words in map(str.split, stream) if len(words) == 2}
         for clock in CLOCKS:
@@ -197,28 +226,44 @@ def main():
                 print(f"views_tables.py: {arrivals_path} has no arrival of {clock}", file=sys.stderr)
                 return 1
 
+        def drive(pin, edge, check, clock):
+            key = (pin, edge, check, clock)
+            if key not in drives:
+                raise SystemExit(f"views_tables.py: no driving cell delay for {' '.join(key)} in {arc_reports[corner]}")
+            return drives[key]
+
         for name, patterns, budget, reference, clock, period, setup_uncertainty, hold_uncertainty in \
                 INTERFACES + [CROSSING["input"]]:
             arrival = arrivals[reference]
-            setup = worst(arcs, patterns, clock, "setup")
-            hold = worst(arcs, patterns, clock, "hold")
+            # A chip timer lets the neighbour launch at the mean arrival plus
+            # the budget and adds the driving cell's delay to the pin.
+            setup = extreme(arcs, patterns, clock, "setup",
+                            lambda pin, edge, value: period - setup_uncertainty - value - arrival - budget
+                            - drive(pin, edge, "setup", clock))
+            hold = extreme(arcs, patterns, clock, "hold",
+                           lambda pin, edge, value: arrival + drive(pin, edge, "hold", clock) - hold_uncertainty - value)
             if setup and hold:
-                margins[(name, corner.upper(), "input setup")] = period - setup_uncertainty - setup[0] - arrival - budget
-                margins[(name, corner.upper(), "input hold")] = arrival - hold_uncertainty - hold[0]
+                margins[(name, corner.upper(), "input setup")] = setup[2]
+                margins[(name, corner.upper(), "input hold")] = hold[2]
                 rows_in.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
-                                f"{setup[0]:.1f}", f"{period - setup_uncertainty - setup[0] - arrival - budget:.1f}",
-                                f"{hold[0]:.1f}", f"{arrival - hold_uncertainty - hold[0]:.1f}",
-                                f"``{setup[1]}``, ``{hold[1]}``"])
+                                f"{setup[0]:.1f}", f"{setup[2]:.1f}", f"{hold[0]:.1f}", f"{hold[2]:.1f}",
+                                f"``{setup[3]}``, ``{hold[3]}``"])
 
         for name, patterns, budget, reference, clock, period, setup_uncertainty, hold_uncertainty in \
                 INTERFACES + [CROSSING["output"]]:
             arrival = arrivals[reference]
-            output = worst(arcs, patterns, clock, "output")
-            if output:
-                margin = arrival + period - setup_uncertainty - budget - output[0]
-                margins[(name, corner.upper(), "output setup")] = margin
+            output = extreme(arcs, patterns, clock, "output",
+                             lambda pin, edge, value: arrival + period - setup_uncertainty - budget - value)
+            # Hold at an output, from the min view: the neighbour captures at
+            # the mean arrival with an output delay of 0.
+            hold = extreme(min_arcs, patterns, clock, "output",
+                           lambda pin, edge, value: value - arrival - hold_uncertainty)
+            if output and hold:
+                margins[(name, corner.upper(), "output setup")] = output[2]
+                margins[(name, corner.upper(), "output hold")] = hold[2]
                 rows_out.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
-                                 f"{output[0]:.1f}", f"{margin:.1f}", f"``{output[1]}``"])
+                                 f"{output[0]:.1f}", f"{output[2]:.1f}", f"{hold[2] + arrival + hold_uncertainty:.1f}",
+                                 f"{hold[2]:.1f}", f"``{output[3]}``, ``{hold[3]}``"])
 
     if not (rows_in and rows_out and rows_clock):
         print("views_tables.py: the Liberty views have no port or clock tree arcs", file=sys.stderr)
@@ -241,22 +286,21 @@ def main():
                   ["clock", "corner", "shortest", "mean", "longest"], rows_clock),
         "Inputs (ps)":
             table("Inputs (ps)", liberty_note,
-                  ["interface", "corner", "budget", "mean arrival", "setup arc", "setup margin",
-                   "hold arc", "hold margin", "worst pins (setup, hold)"], rows_in),
+                  ["interface", "corner", "budget", "mean arrival", "largest setup arc", "setup margin",
+                   "largest hold arc", "hold margin", "worst pins (setup, hold)"], rows_in),
         "Outputs (ps)":
-            table("Outputs (ps)", liberty_note,
-                  ["interface", "corner", "budget", "mean arrival", "clock to output", "margin", "worst pin"],
+            table("Outputs (ps)", liberty_note + " (clock to output at 5 fF; hold from the min views)",
+                  ["interface", "corner", "budget", "mean arrival", "longest clock to output", "setup margin",
+                   "shortest clock to output", "hold margin", "worst pins (setup, hold)"],
                   rows_out),
     }
-    if args.slacks:
-        rows_compare = compare_rows(margins, args.slacks, args.slacks_nodriver)
-        if rows_compare is None:
-            return 1
-        title = "Timing models against the block's own port timing (ps)"
-        tables[title] = table(title, f"from the Liberty views and the port slacks of run {args.run}",
-                              ["interface", "corner", "check", "model margin", "block slack",
-                               "block slack without driving cell", "model minus block", "block's worst pin"],
-                              rows_compare)
+    rows_compare = compare_rows(margins, args.slacks)
+    if rows_compare is None:
+        return 1
+    title = "Timing models against the block's own port timing (ps)"
+    tables[title] = table(title, f"from the Liberty views and the port slacks of run {args.run}",
+                          ["interface", "corner", "check", "model margin", "block slack", "model minus block",
+                           "block's worst pin"], rows_compare)
     if args.update:
         update(args.update, tables)
     else:
@@ -281,23 +325,21 @@ def read_slacks(reports):
     return slacks
 
 
-def compare_rows(margins, reports, reports_nodriver):
-    """Rows of model margin, block slack with and without the driving cell and the difference, or None where a
-    report, line or margin is missing"""
+def compare_rows(margins, reports):
+    """Rows of model margin, block slack and the difference, or None where a report, line or margin is missing"""
     slacks = read_slacks(reports)
-    nodriver = read_slacks(reports_nodriver)
-    if slacks is None or nodriver is None:
+    if slacks is None:
         return None
     rows = []
-    checks = ["input setup", "input hold", "output setup"]
+    checks = ["input setup", "input hold", "output setup", "output hold"]
     for key in sorted(margins, key=lambda key: (key[1] != "SS", list(SLACK_NAMES.values()).index(key[0]),
                                                 checks.index(key[2]))):
-        if key not in slacks or key not in nodriver:
+        if key not in slacks:
             print(f"views_tables.py: no block slack for {' '.join(key)}", file=sys.stderr)
             return None
         slack, pin = slacks[key]
-        rows.append([key[0], key[1], key[2], f"{margins[key]:.1f}", f"{slack:.1f}", f"{nodriver[key][0]:.1f}",
-                     f"{margins[key] - slack:.1f}", f"``{pin}``"])
+        rows.append([key[0], key[1], key[2], f"{margins[key]:.1f}", f"{slack:.1f}", f"{margins[key] - slack:.1f}",
+                     f"``{pin}``"])
     return rows
 
 
