@@ -257,3 +257,13 @@ record gives the tool's own lines.
      - 0 violations; drc, lvs and routing checks pass; SIGNOFF PASS
      - 10,536 um2 of cells; 65,967 cells
      - r24_release_clean_checkout.rst
+   * - r25
+     - c978b69
+     - timing views written from the block's own port timing and compared at every arc, on the r24 layout; trace of the old views' input optimism
+     - (r24 layout)
+     - (r24 layout)
+     - (r24 layout)
+     - none
+     - views-compare passes at SS and FF, max and min views; broken views fail
+     - (r24 layout)
+     - r25_views_from_block_timing.rst

@@ -9,6 +9,34 @@ log-variance and a rescaled score. It is one flat ASAP7 macro with a
 
 <img src="doc/images/krh_final.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
 
+## Release 1.1, in progress: timing models from the block's own timing
+
+Release 1.1 changes only the hand-off timing models and two report lines;
+the RTL, the layout, its flow stages and every limit stay as in release
+1.0. Its clean-checkout run has not been completed yet, so release 1.0
+below is the signed-off release, and the table further down is that of
+run r24.
+
+- The Liberty views' port arcs are now written from the block's own port
+  timing (`flow/view_arcs.py` from `make port-slacks`): the specification's
+  BUFx4 on every input, the clock ports included, 5 fF on every output, the
+  constraints' derates and the reference register of the port budgets.
+  Each corner also gets a min view (`krh_ss_min.lib`, `krh_ff_min.lib`,
+  for `read_liberty -min`) whose clock-to-output comes from the hold paths.
+  Why: OpenSTA's model writer leaves the derates out and the old views
+  were optimistic on the inputs by up to 130.3 ps of setup and 56.7 ps of
+  hold at SS; the parts are traced in run r25 (`make model-trace`) and in
+  the integration notes.
+- `make views-compare`, now a part of `make signoff`, checks every port arc
+  of the four views against the block's port timing and fails on an arc
+  optimistic by more than 0.01 ps; `make views-compare-broken` shows it
+  failing on two altered views. On the r24 layout every arc agrees, and the
+  model margins of the integration notes equal the block's slacks on every
+  interface and check at SS and FF (run r25).
+- The ECO report and the final stage's log give the routed signal wire
+  length in um (`flow/wire_length.py`), 502,519.3 um on the r24 layout
+  (run r25), in place of a count of wire-encoding entries.
+
 ## Release 1.0
 
 This is release 1.0 of `krh`, handed to chip integration from the final
@@ -126,18 +154,19 @@ Open:
   r22 on another machine), since a route that kept the untouched nets' wires
   did not converge (run r21). The reroute moved hold by up to 6 ps, which
   the Vt trim repaired only because the path held a low-threshold cell.
-- Two report lines count the entries of the wires' encoding, not their
-  length: `signal wire length` in `build/krh/reports/5_eco.txt` and
-  `signal wiring ... dbu` in the final stage's log. The final stage only
-  compares its two counts; the routed length is sign-off's `wire_length_um`.
-- The timing models are optimistic on the inputs: against the block's own
-  port timing their input setup margins are 88 to 129 ps larger at SS and
-  their input hold margins 10 to 52 ps larger (run r24, integration notes,
-  *Timing models against the block's own timing*). The cause beyond the
-  constraints' driving cell was not traced. With a step at the pin in place
-  of that driving cell, the worst input of three interfaces misses hold, by
-  up to 22.9 ps (`scan_in[23]` at SS); block sign-off keeps the driving
-  cell and passes.
+- Release 1.1's clean-checkout run (`make signoff` with `--record`, then
+  `--release`, in a checkout beside the locked limits so that `lock` is
+  judged) has not been completed: a run of commit c978b69 was started and
+  had reached the ECO stage when this was written. Until it passes, the
+  new views and `views-compare` have run on the r24 layout only (run r25).
+- The four setup arcs of `rst_n` and `ctl_rst_n` in each view stay as
+  OpenSTA's model writer gives them and are not compared, since the
+  constraints bound these asynchronous ports by `set_max_delay`, which no
+  Liberty arc expresses (project row `reset_port_arcs`).
+- The views' constraint arcs are single values at the specification's
+  BUFx4 and do not follow another input transition; the model writer
+  differs from the timer in the same state by up to 14.6 ps, not traced
+  (run r25).
 - No chip-level timing has been run with the timing models, and no SRAM
   layout has been merged (integration notes, *What was not checked*).
 
@@ -171,8 +200,10 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make signoff` (or `make`) | every stage from synthesis to GDS (with the ECO stage and the Vt trim after routing), then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs and the hand-off views; it fails if any part does |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `trim`, `final` | the flow up to that stage; reports in `build/krh/reports/` |
 | `make views` | the hand-off views in `build/krh/views/` |
-| `make port-slacks` | the block's worst port slack per interface at SS and FF, with and without the driving cell (not a sign-off part) |
-| `make views-tables RUN=r24 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port slacks |
+| `make port-slacks` | the block's port timing at SS and FF: worst slack per interface and the parts of every port arc's worst path, from which the views' arcs are written |
+| `make views-compare` | every port arc of the four Liberty views against the block's port timing (a part of `make signoff`) |
+| `make model-trace RUN=r25` | the old model writer's input arcs against the block's port timing, split into parts (not a sign-off part) |
+| `make views-tables RUN=r25 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port timing |
 | `make scan-flush`, `reset-sim`, `own-checks`, `power` | one own check on the final layout |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
@@ -193,3 +224,4 @@ on the release layout in runs r23 and r24).
 | `reset-sim` | four-state Icarus run of the final netlist: no control output is unknown after both minimum-length resets |
 | `own-checks` | utilization, macro keep-outs, SLVT share (at most 32%), share of the head's own flops behind clock gates (at least 90%) |
 | `power` | idle and quarter-rate standard-cell power against full rate (at most 15% and 40%) |
+| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (run r25; seen to fail on two altered views) |
