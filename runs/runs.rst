@@ -267,3 +267,13 @@ record gives the tool's own lines.
      - views-compare passes at SS and FF, max and min views; broken views fail
      - (r24 layout)
      - r25_views_from_block_timing.rst
+   * - r26
+     - c978b69
+     - release 1.1 clean-checkout run beside the locked limits, stopped in the ECO stage at the session's landing limit
+     - (not reached)
+     - (not reached)
+     - (not reached)
+     - none
+     - stopped; stages through detailed routing equal r24 in timing report, wire length and vias
+     - (not reached)
+     - r26_release_run_stopped.rst

@@ -32,10 +32,11 @@ run r24.
   optimistic by more than 0.01 ps; `make views-compare-broken` shows it
   failing on two altered views. On the r24 layout every arc agrees, and the
   model margins of the integration notes equal the block's slacks on every
-  interface and check at SS and FF (run r25).
+  interface and check at SS and FF (run r25, commit c978b69, on the r24
+  layout; the layout picture above is that layout's, unchanged).
 - The ECO report and the final stage's log give the routed signal wire
   length in um (`flow/wire_length.py`), 502,519.3 um on the r24 layout
-  (run r25), in place of a count of wire-encoding entries.
+  (run r25, commit c978b69), in place of a count of wire-encoding entries.
 
 ## Release 1.0
 
@@ -156,9 +157,11 @@ Open:
   the Vt trim repaired only because the path held a low-threshold cell.
 - Release 1.1's clean-checkout run (`make signoff` with `--record`, then
   `--release`, in a checkout beside the locked limits so that `lock` is
-  judged) has not been completed: a run of commit c978b69 was started and
-  had reached the ECO stage when this was written. Until it passes, the
-  new views and `views-compare` have run on the r24 layout only (run r25).
+  judged) has not been completed: run r26 of commit c978b69 was stopped in
+  the ECO stage after 2 hours 21 minutes, at the session's landing limit;
+  up to detailed routing it matched r24 (same timing report, wire length
+  and via count). Until that run passes, the new views and `views-compare`
+  have run on the r24 layout only (run r25, commit c978b69).
 - The four setup arcs of `rst_n` and `ctl_rst_n` in each view stay as
   OpenSTA's model writer gives them and are not compared, since the
   constraints bound these asynchronous ports by `set_max_delay`, which no
