@@ -277,3 +277,13 @@ record gives the tool's own lines.
      - stopped; stages through detailed routing equal r24 in timing report, wire length and vias
      - (not reached)
      - r26_release_run_stopped.rst
+   * - r27
+     - 0faa65b
+     - release 1.1: every stage, the whole sign-off, every own check, the views and their comparison in one run from a clean checkout beside the locked limits; release bars
+     - +2.67 (sign-off)
+     - 0
+     - +3.34 ps SS, +5.11 ps TT, +1.79 ps FF
+     - none
+     - 0 violations; drc, lvs and routing checks pass; SIGNOFF PASS with lock judged; views-compare passes on all four views
+     - 10,536 um2 of cells; 65,967 cells
+     - r27_release_1_1.rst

@@ -9,36 +9,67 @@ log-variance and a rescaled score. It is one flat ASAP7 macro with a
 
 <img src="doc/images/krh_final.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
 
-## Release 1.1, in progress: timing models from the block's own timing
+## Release 1.1: timing models from the block's own timing
+
+This is release 1.1 of `krh`. **It is signed off**. Its figures come from
+run r27: one uninterrupted `make signoff NUM_THREADS=8` from a clean
+checkout of commit 0faa65b, in a folder beside the specification's locked
+limits so that sign-off's `lock` check is judged, with an empty HOME, a
+plain PATH and a plain `build/` folder, from 15:04 to 19:03 UTC (3 hours
+59 minutes). The run built every stage from synthesis to GDS, the ECO
+stage, the Vt trim, the whole `signoff run signoff/krh.toml --record`,
+every own check with its broken-input run, the power runs, the hand-off
+views and their comparison with the block's port timing. Its sign-off
+ended in
+`SIGNOFF PASS krh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(`lock` passed: the one locked file is unchanged), with
+`signoff: every part ran to its end` and runs/signoff.csv rewritten
+unchanged. The release bars, `signoff run signoff/krh.toml --release` on
+the same layout, ended in
+`SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+(`lock` and `record` passing).
+The release commit carries the tag `v1.1`; it differs from commit 0faa65b
+only in documents, run records and the project rows of signoff/pending.
 
 Release 1.1 changes only the hand-off timing models and two report lines;
 the RTL, the layout, its flow stages and every limit stay as in release
-1.0. Its clean-checkout run has not been completed yet, so release 1.0
-below is the signed-off release, and the table further down is that of
-run r24.
+1.0. Every timing, power and layout figure of run r27 equals that of run
+r24: the final DEF and netlist are byte for byte r24's, and the GDS differs
+only in its time stamps (run r27 record).
 
-- The Liberty views' port arcs are now written from the block's own port
+What changed since 1.0, and why:
+- The Liberty views' port arcs are written from the block's own port
   timing (`flow/view_arcs.py` from `make port-slacks`): the specification's
   BUFx4 on every input, the clock ports included, 5 fF on every output, the
   constraints' derates and the reference register of the port budgets.
   Each corner also gets a min view (`krh_ss_min.lib`, `krh_ff_min.lib`,
   for `read_liberty -min`) whose clock-to-output comes from the hold paths.
-  Why: OpenSTA's model writer leaves the derates out and the old views
-  were optimistic on the inputs by up to 130.3 ps of setup and 56.7 ps of
-  hold at SS; the parts are traced in run r25 (`make model-trace`) and in
-  the integration notes.
+  Why: OpenSTA's model writer leaves the derates out, and release 1.0's
+  views were optimistic on the inputs by up to 130.3 ps of setup and
+  56.7 ps of hold at SS; the parts are traced in run r25
+  (`make model-trace`) and in the integration notes.
 - `make views-compare`, now a part of `make signoff`, checks every port arc
   of the four views against the block's port timing and fails on an arc
   optimistic by more than 0.01 ps; `make views-compare-broken` shows it
-  failing on two altered views. On the r24 layout every arc agrees, and the
-  model margins of the integration notes equal the block's slacks on every
-  interface and check at SS and FF (run r25, commit c978b69, on the r24
-  layout; the layout picture above is that layout's, unchanged).
+  failing on two altered views. In run r27 all four views pass at every
+  compared arc (1,404 input setup and 1,404 input hold arcs a view, and
+  918 clock-to-output arcs), the broken views fail at both altered arcs,
+  and the integration notes' model margins equal the block's slacks on
+  every interface and check at SS and FF.
 - The ECO report and the final stage's log give the routed signal wire
-  length in um (`flow/wire_length.py`), 502,519.3 um on the r24 layout
-  (run r25, commit c978b69), in place of a count of wire-encoding entries.
+  length in um (`flow/wire_length.py`): 502,165.4 um before the ECO and
+  502,519.3 um after it (run r27), in place of a count of wire-encoding
+  entries.
+
+Still open in release 1.1 (each a project row of signoff/pending, which
+sign-off does not judge; details under *What is closed and what is open*):
+the cell count, the quarter-rate aim, the two power-only mutants, the ECO's
+full reroute, the reset ports' arcs, the views' single-value arcs and the
+untraced model-writer difference, and the chip-level work not run here.
 
 ## Release 1.0
+
+Release 1.1 above supersedes this release; both have the same layout.
 
 This is release 1.0 of `krh`, handed to chip integration from the final
 layout of run r24. **It is signed off**. Run r24 is one uninterrupted
@@ -78,32 +109,33 @@ and r23).
 
 ## Targets and measured results
 
-Figures from run r24 (commit b69ae73, one clean-checkout run) unless a row
-names another run. Every figure of the run equals that of runs r22 and r23,
-which built the same layout in two steps at the same thread count.
+Figures from run r27 (commit 0faa65b, release 1.1's clean-checkout run)
+unless a row names another run. Every figure of run r27 equals that of
+run r24 (release 1.0, commit b69ae73), which built the same layout.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 937.5 ps at SS with OCV, setup | WNS +2.7 ps, correlator window to product register; +163.4 ps at TT, +226.2 ps at FF | r24, b69ae73 |
-| hold at SS, TT and FF, both modes | +3.3 ps at SS, +5.1 ps at TT, +1.8 ps at FF (queue SRAM enable) | r24, b69ae73 |
-| control and core trees within 20 ps at SS and FF | control tree 11.2 ps after the core tree at SS, 8.7 ps before it at FF (mean arrivals, sign-off extraction) | r24, b69ae73 |
-| clock-pin slew at TT at most 60 ps | 26.1 ps; 0 of 8,412 pins over 60 ps, none over 50 ps | r24, b69ae73 |
-| data slew at most 320 ps | worst 305.1 ps at SS (`scan_out_buffer_4/A`), 0 pins over | r24, b69ae73 |
-| one match every 28 cycles with tiles resident | 28 cycles per match | r24, b69ae73 (bench) |
-| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r24, b69ae73 |
-| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,872 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r24, b69ae73 |
-| line and branch coverage at least 90% | 99.9% and 99.9% | r24, b69ae73 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r24, b69ae73 |
-| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r24, b69ae73 |
-| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r24, b69ae73 |
-| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 57.2% of the core after routing | r24, b69ae73 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | r24, b69ae73 |
-| idle power at most 15% of full rate | 11.8%, met (2.720 of 23.143 mW of standard-cell power) | r24, b69ae73 |
-| quarter rate at most 40% of full rate | 40.0%, met with no margin (9.253 of 23.143 mW) | r24, b69ae73 |
-| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r24, b69ae73 |
-| static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r24, b69ae73 |
-| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r24, b69ae73 |
-| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 27 passed, 7 not applicable | r24, b69ae73 |
+| core clock 937.5 ps at SS with OCV, setup | WNS +2.7 ps, correlator window to product register; +163.4 ps at TT, +226.2 ps at FF | r27, 0faa65b |
+| hold at SS, TT and FF, both modes | +3.3 ps at SS, +5.1 ps at TT, +1.8 ps at FF (queue SRAM enable) | r27, 0faa65b |
+| control and core trees within 20 ps at SS and FF | control tree 11.2 ps after the core tree at SS, 8.7 ps before it at FF (mean arrivals, sign-off extraction) | r27, 0faa65b |
+| clock-pin slew at TT at most 60 ps | 26.1 ps; 0 of 8,412 pins over 60 ps, none over 50 ps | r27, 0faa65b |
+| data slew at most 320 ps | worst 305.1 ps at SS (`scan_out_buffer_4/A`), 0 pins over | r27, 0faa65b |
+| one match every 28 cycles with tiles resident | 28 cycles per match | r27, 0faa65b (bench) |
+| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r27, 0faa65b |
+| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,872 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r27, 0faa65b |
+| line and branch coverage at least 90% | 99.9% and 99.9% | r27, 0faa65b |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r27, 0faa65b |
+| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r27, 0faa65b |
+| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r27, 0faa65b |
+| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 57.2% of the core after routing | r27, 0faa65b |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | r27, 0faa65b |
+| idle power at most 15% of full rate | 11.8%, met (2.720 of 23.143 mW of standard-cell power) | r27, 0faa65b |
+| quarter rate at most 40% of full rate | 40.0%, met with no margin (9.253 of 23.143 mW) | r27, 0faa65b |
+| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r27, 0faa65b |
+| static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r27, 0faa65b |
+| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r27, 0faa65b |
+| timing models no more optimistic than the block (release 1.1) | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`) | r27, 0faa65b |
+| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 28 passed, `lock` judged and passing, 6 not applicable | r27, 0faa65b |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -117,13 +149,21 @@ Closed:
 - The bit-exact model (model/) writes the bench's cases (tests/cases/). The
   RTL is complete at full size with `LANES` = 32. The self-checking bench
   passes all twelve runs on the RTL and, from four start states, on the
-  synthesized and final netlists (run r24).
+  synthesized and final netlists (run r27).
 - The flow runs from synthesis to GDS under make: floorplan, power grid,
   scan stitched by location, placement, clock trees with balanced gated
   branches, global and detailed routing, the ECO stage on extracted wires,
   the Vt trim, fill and the GDS stream, and the hand-off views (GDS, LEF,
   netlist, SPEF, SDC of both modes, Liberty at SS and FF, each corner in a
-  session of its own), each read back in a fresh session.
+  session of its own), each read back in a fresh session. Since release
+  1.1 the Liberty views' port arcs come from the block's own port timing,
+  with a min view per corner, and `views-compare` checks every compared
+  arc of the four views in `make signoff` (run r27).
+- The routed wire length is reported in um in the ECO report and the final
+  stage's log (run r27).
+- Release 1.1's clean-checkout run, beside the locked limits so that
+  `lock` is judged: `make signoff` with `--record`, then `--release`
+  (run r27, commit 0faa65b).
 - Every miss of run r09 is closed at its cause: setup at SS (registered
   tile write data, run r12; ECO sizing, run r22), hold at every corner (ECO
   on extracted wires, Vt trim), clock-pin slew (26.1 ps at TT, none over
@@ -132,36 +172,29 @@ Closed:
   (stage clock gates, run r11), the VSS drop (grid halo, run r17), the
   control and core trees on extracted wires (ECO, runs r20 to r22), and the
   recorded run (runs/signoff.csv, written by run r23 and rewritten unchanged
-  by run r24).
+  by runs r24 and r27).
 - `make ci` runs the function checks beside the layout lane, in 18.1
   minutes at 3 threads (run r15).
 
 Open:
 - Quarter-rate power meets its limit with no margin: 40.0% of full rate
-  against at most 40% (run r24). The closure's aim of 37% at placement was
+  against at most 40% (run r27). The closure's aim of 37% at placement was
   missed (39.1%, run r11); the clock tree, hold buffers and ECO buffers add
   power that runs in every frame.
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
-  65,967 without buffers and ties (run r24). No allowed `LANES` value comes
+  65,967 without buffers and ties (run r27). No allowed `LANES` value comes
   near 50,000 cells (run r01).
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
-  logic, run r24). Ten survivors change nothing that a bench at the ports
+  logic, run r27). Ten survivors change nothing that a bench at the ports
   can see, among them the two that change only power (the image-A tile read
   in every cycle, the gather's load gate held open): the bench may not
   reach inside the design, and the mutant netlist has no SRAM enable or
   gated clock left to count (run r15). No bench check was added for them.
 - The ECO stage routes every signal net again from its guides (55.5
   minutes of detailed routing at 8 threads in run r24, 64.3 minutes in run
-  r22 on another machine), since a route that kept the untouched nets' wires
+  r22 and 69.4 minutes in run r27 on other machines), since a route that kept the untouched nets' wires
   did not converge (run r21). The reroute moved hold by up to 6 ps, which
   the Vt trim repaired only because the path held a low-threshold cell.
-- Release 1.1's clean-checkout run (`make signoff` with `--record`, then
-  `--release`, in a checkout beside the locked limits so that `lock` is
-  judged) has not been completed: run r26 of commit c978b69 was stopped in
-  the ECO stage after 2 hours 21 minutes, at the session's landing limit;
-  up to detailed routing it matched r24 (same timing report, wire length
-  and via count). Until that run passes, the new views and `views-compare`
-  have run on the r24 layout only (run r25, commit c978b69).
 - The four setup arcs of `rst_n` and `ctl_rst_n` in each view stay as
   OpenSTA's model writer gives them and are not compared, since the
   constraints bound these asynchronous ports by `set_max_delay`, which no
@@ -169,7 +202,7 @@ Open:
 - The views' constraint arcs are single values at the specification's
   BUFx4 and do not follow another input transition; the model writer
   differs from the timer in the same state by up to 14.6 ps, not traced
-  (run r25).
+  (run r25; project row `view_model_writer`).
 - No chip-level timing has been run with the timing models, and no SRAM
   layout has been merged (integration notes, *What was not checked*).
 
@@ -206,7 +239,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make port-slacks` | the block's port timing at SS and FF: worst slack per interface and the parts of every port arc's worst path, from which the views' arcs are written |
 | `make views-compare` | every port arc of the four Liberty views against the block's port timing (a part of `make signoff`) |
 | `make model-trace RUN=r25` | the old model writer's input arcs against the block's port timing, split into parts (not a sign-off part) |
-| `make views-tables RUN=r25 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port timing |
+| `make views-tables RUN=r27 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port timing |
 | `make scan-flush`, `reset-sim`, `own-checks`, `power` | one own check on the final layout |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
@@ -219,7 +252,7 @@ from a fresh clone with an empty HOME (run r24).
 
 These stand beside `signoff` and are the project's own. Each was seen to fail
 on a broken input (targets ending in `-broken`, runs r06 and r09, and again
-on the release layout in runs r23 and r24).
+on the release layout in runs r23, r24 and r27).
 
 | check | what it judges |
 |---|---|
@@ -227,4 +260,4 @@ on the release layout in runs r23 and r24).
 | `reset-sim` | four-state Icarus run of the final netlist: no control output is unknown after both minimum-length resets |
 | `own-checks` | utilization, macro keep-outs, SLVT share (at most 32%), share of the head's own flops behind clock gates (at least 90%) |
 | `power` | idle and quarter-rate standard-cell power against full rate (at most 15% and 40%) |
-| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (run r25; seen to fail on two altered views) |
+| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (runs r25 and r27; seen to fail on two altered views in both) |
