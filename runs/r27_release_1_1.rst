@@ -65,7 +65,7 @@ parts of the run). The machine was not compared with r24's.
 Same layout as release 1.0
 --------------------------
 
-The r24 final files were kept from an earlier session and compared with
+A copy of run r24's final files was kept and compared with
 this run's:
 
 - ``6_final.def`` and ``6_final.v``: byte for byte the same (``cmp``).
@@ -191,6 +191,24 @@ Own checks and views
 - ``flow/views_tables.py`` with this run's views and port timing replaced
   the six generated tables of the integration notes; only their run name
   changed.
+
+At the documents commit
+-----------------------
+
+The same work area was then moved to commit eba3b60 (this record, the
+documents, the layout picture and signoff/pending without the row
+``project:release_run``, on top of 0faa65b), and
+``signoff run signoff/krh.toml --release -j 8 --out build/signoff/release2``
+ran again from 19:31 to 19:53 UTC, on the same layout, and ended in::
+
+    SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``lock`` (2 of 2) and ``record`` (18 of 18) passing. At the same time
+``.ci/run`` on a fresh clone of eba3b60 with an empty HOME ended in
+``ci: every part passed`` after 15 minutes 2 seconds (``real 15m2.494s``).
+The tag ``v1.1`` is on the commit that adds this paragraph, which changes
+only this record, the README's lines on the release bars and the run
+names in the row ``project:reset_port_arcs`` of signoff/pending.
 
 What it decided
 ---------------

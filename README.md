@@ -27,9 +27,10 @@ ended in
 unchanged. The release bars, `signoff run signoff/krh.toml --release` on
 the same layout, ended in
 `SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
-(`lock` and `record` passing).
-The release commit carries the tag `v1.1`; it differs from commit 0faa65b
-only in documents, run records and the project rows of signoff/pending.
+(`lock` and `record` passing), and again at the documents commit
+eba3b60 with the same verdict. The release commit carries the tag `v1.1`;
+it differs from commit 0faa65b only in documents, run records, the layout
+picture (the same image data) and the project rows of signoff/pending.
 
 Release 1.1 changes only the hand-off timing models and two report lines;
 the RTL, the layout, its flow stages and every limit stay as in release
