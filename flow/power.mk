@@ -2,7 +2,7 @@
 # The bench runs on the netlist of POWER_INPUT_DB and its switching activity
 # gives the power of three runs at the typical corner. The target fails when
 # a limit of the specification is missed, and the report stays for reading.
-.PHONY: power power-sim
+.PHONY: power power-sim power-breakdown
 
 POWER_INPUT_DB ?= $(BUILD)/6_final.odb
 POWER_DIR ?= build/power
@@ -69,3 +69,16 @@ $(REPORTS)/power_runs.txt: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/runs/$(run).
 	POWER_DB=$(POWER_INPUT_DB) POWER_LIBS="$(POWER_LIBS)" POWER_RUN_DIR=$(POWER_DIR)/runs POWER_RUNS="$(POWER_RUNS)" \
 	  POWER_SCOPE=$(POWER_SCOPE) POWER_SPEF=$(POWER_DIR)/krh_power.spef POWER_REPORT=$@ $(RUN_OPENROAD) flow/power_runs.tcl > $(LOGS)/power_runs.log 2>&1 \
 	  || { tail -20 $(LOGS)/power_runs.log; exit 1; }
+
+# BREAKDOWN BY PART
+# The same activity and parasitics split into the clock trunk, the gated
+# branches, the flops by clock, the repair buffers and the logic by unit,
+# with the matches that each window holds. A report, not a limit.
+power-breakdown: $(REPORTS)/power_breakdown.txt
+	@cat $<
+
+$(REPORTS)/power_breakdown.txt: $(REPORTS)/power_runs.txt flow/power_breakdown.tcl flow/power/clock_gating.tcl
+	POWER_DB=$(POWER_INPUT_DB) POWER_LIBS="$(POWER_LIBS)" POWER_RUN_DIR=$(POWER_DIR)/runs POWER_RUNS="$(POWER_RUNS)" \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_SPEF=$(POWER_DIR)/krh_power.spef POWER_BREAKDOWN=$@ \
+	  $(RUN_OPENROAD) flow/power_breakdown.tcl > $(LOGS)/power_breakdown.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/power_breakdown.log; exit 1; }
