@@ -237,4 +237,5 @@ include flow/eco.mk
 include flow/power.mk
 include flow/checks.mk
 include flow/final.mk
+include flow/views_sta.mk
 include flow/scan_flush/scan_flush.mk
