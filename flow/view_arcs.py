@@ -24,9 +24,11 @@ cell's delay to the pin then gets the block's own slack at every arc, less
 the early-to-late spread of its own clock driver (about 7 ps at SS with a
 BUFx4, counted in the arc and again by the chip). Clock-to-output tables keep
 the writer's slope over load and are shifted to the value above at the
-specification's load; transition tables stay as written. A Liberty arc has
-one clock-to-output table for setup and hold, so each corner has a second,
-min view (read_liberty -min) whose tables come from the block's hold paths:
+specification's load plus the pin's own capacitance, since the writer and
+every reader index them by the total capacitance of the net; transition
+tables stay as written. A Liberty arc has one clock-to-output table for
+setup and hold, so each corner has a second, min view (read_liberty -min)
+whose tables come from the block's hold paths:
   clock-to-output(P, edge) = ARRIVAL - REF_EARLY(C) + MEAN(C)
 
 Commands:
@@ -143,24 +145,28 @@ def shortest_outputs(clocks, outputs):
 TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
 
 
-def at_load(index, values):
+def at_load(index, values, load):
     if len(values) == 1:
         return values[0]
-    position = min(max(bisect.bisect_left(index, LOAD_FF), 1), len(index) - 1)
+    position = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
     x0, x1 = index[position - 1], index[position]
     y0, y1 = values[position - 1], values[position]
-    return y0 + (y1 - y0) * (LOAD_FF - x0) / (x1 - x0)
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
 def walk(lines):
-    """Yield (line number, arc key or None, table index, values) for every values() line of a port arc"""
-    pin = related = kind = table = None
+    """Yield (line number, arc key, pin capacitance, table index, values) for every values() line of a port arc"""
+    pin = related = kind = table = capacitance = None
     index = None
     for number, line in enumerate(lines):
         text = line.strip()
         match = re.match(r'pin\("([^"]+)"\)', text)
         if match:
-            pin, related, kind, table = match.group(1), None, None, None
+            pin, related, kind, table, capacitance = match.group(1), None, None, None, None
+            continue
+        match = re.match(r"capacitance\s*:\s*([-+0-9.eE]+)\s*;", text)
+        if match and related is None and capacitance is None:
+            capacitance = float(match.group(1))
             continue
         if text.startswith("timing()"):
             related = kind = table = None
@@ -185,17 +191,19 @@ def walk(lines):
         match = re.match(r'values\("([^"]+)"\)', text)
         if match and table in TABLES and kind in ("setup_rising", "hold_rising", "rising_edge"):
             values = [float(value) for value in match.group(1).split(",")]
-            yield number, (pin, related, kind, TABLES[table]), index, values
+            yield number, (pin, related, kind, TABLES[table]), capacitance, index, values
 
 
 def view_arcs(lines):
     arcs = {}
-    for number, key, index, values in walk(lines):
+    for number, key, capacitance, index, values in walk(lines):
         if key[2] != "rising_edge" and len(values) != 1:
             fail(f"the constraint arc {key} is not scalar")
         if key[2] == "rising_edge" and (index is None or len(index) != len(values)):
             fail(f"the clock-to-output table {key} has no load index")
-        value = values[0] if key[2] != "rising_edge" else at_load(index, values)
+        if key[2] == "rising_edge" and capacitance is None:
+            fail(f"the output pin {key[0]} has no capacitance ahead of its arcs")
+        value = values[0] if key[2] != "rising_edge" else at_load(index, values, LOAD_FF + capacitance)
         arcs.setdefault(key, []).append((number, index, values, value))
     return arcs
 
@@ -234,7 +242,7 @@ def write(args):
         fail(f"{len(missing)} arcs of the block's timing have no arc in {args.liberty} (first: {missing[:3]})")
     paths = "hold" if args.min else "setup"
     header = (f"  comment : \"Port arcs from the block's own timing (flow/view_arcs.py): inputs driven by the "
-              f"specification's driving cell, clock-to-output from the {paths} paths at {LOAD_FF:g} fF; arcs of "
+              f"specification's driving cell, clock-to-output from the {paths} paths at {LOAD_FF:g} fF outside the pin; arcs of "
               f"ports bounded by set_max_delay as written by OpenSTA\";")
     for number, line in enumerate(lines):
         if line.strip().startswith("comment"):
