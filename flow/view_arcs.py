@@ -8,28 +8,31 @@ from, so its input arcs were optimistic against the block's own port timing
 of every port arc by the one that the block's own timing gives
 (flow/port_slacks.tcl, with the specification's driving cell and load):
 
-  setup(P, edge, C) = DATA + LIBRARY - CAPTURE_CLOCK + REF_LATE(L) - MEAN(L)
-  hold(P, edge, C)  = CAPTURE_CLOCK + LIBRARY - DATA - REF_EARLY(L) + MEAN(L)
+  setup(P, edge, C) = DATA + LIBRARY - (CAPTURE_CLOCK - PIN(C)) + REF_LATE(L) - MEAN(L)
+  hold(P, edge, C)  = (CAPTURE_CLOCK - PIN(C)) + LIBRARY - DATA - REF_EARLY(L) + MEAN(L)
   clock-to-output(P, edge) at the specification's load
-                    = ARRIVAL - REF_LATE(C) + MEAN(C)
+                    = ARRIVAL - PIN(L) - REF_LATE(C) + MEAN(C)
 
 (the timer takes the reference register's late arrival in every max path,
 for the external arrival of an input and for the required time of an
 output, and its early arrival in every min path), with MEAN the mean
-register clock arrival counted from the clock pin (the
-mean arrival less the mid delay of the clock port's driving cell), the
-launch clock L of an input and the capture clock C of an output. A chip
-timer that lets the neighbour launch at MEAN + budget and adds the driving
-cell's delay to the pin then gets the block's own slack at every arc, less
-the early-to-late spread of its own clock driver (about 7 ps at SS with a
-BUFx4, counted in the arc and again by the chip). Clock-to-output tables keep
-the writer's slope over load and are shifted to the value above at the
-specification's load plus the pin's own capacitance, since the writer and
-every reader index them by the total capacitance of the net; transition
-tables stay as written. A Liberty arc has one clock-to-output table for
-setup and hold, so each corner has a second, min view (read_liberty -min)
-whose tables come from the block's hold paths:
-  clock-to-output(P, edge) = ARRIVAL - REF_EARLY(C) + MEAN(C)
+register clock arrival, PIN the mid delay of the clock port's driving cell
+(MEAN - PIN is the mean insertion delay counted from the clock pin), the
+launch clock L and the capture clock C. Every clock arrival inside the block
+counts from its own clock pin, so the arcs between the two clocks (the
+ctl_clk scan chain) carry no skew of the block's two clock port drivers. A
+chip timer that lets the neighbour launch at its clock pin's arrival plus
+MEAN - PIN plus the budget, and adds the driving cell's delay to the pin,
+then gets the block's own slack at every arc, less the early-to-late spread
+of its own clock driver (about 7 ps at SS with a BUFx4, counted in the arc
+and again by the chip). Clock-to-output tables keep the writer's slope over
+load and are shifted to the value above at the specification's load plus
+the pin's own capacitance, since the writer and every reader index them by
+the total capacitance of the net; transition tables stay as written. A
+Liberty arc has one clock-to-output table for setup and hold, so each corner
+has a second, min view (read_liberty -min) whose tables come from the
+block's hold paths:
+  clock-to-output(P, edge) = ARRIVAL - PIN(L) - REF_EARLY(C) + MEAN(C)
 
 Commands:
   write --liberty IN --arcs REPORT --out OUT [--arrivals FILE] [--min]
@@ -69,7 +72,8 @@ def read_port_arcs(path):
             try:
                 if words[0] == "clock" and len(words) == 9:
                     mean, early, late, ref_early, ref_late = map(float, words[2:7])
-                    clocks[words[1]] = {"mean_pin": mean - (early + late) / 2, "ref_early": ref_early,
+                    clocks[words[1]] = {"mean": mean, "pin": (early + late) / 2,
+                                        "mean_pin": mean - (early + late) / 2, "ref_early": ref_early,
                                         "ref_late": ref_late, "drive_early": early, "drive_late": late,
                                         "slew_rise": float(words[7]), "slew_fall": float(words[8])}
                 elif words[0] == "input" and len(words) == 11:
@@ -106,24 +110,25 @@ def needed_arcs(clocks, inputs, outputs):
         needed[key] = max(value, needed.get(key, value))
 
     for arc in inputs:
-        launch = clocks.get(arc["launch"])
-        if launch is None:
-            fail(f"no clock line for {arc['launch']}")
+        launch, capture = clocks.get(arc["launch"]), clocks.get(arc["capture"])
+        if launch is None or capture is None:
+            fail(f"no clock line for {arc['launch']} or {arc['capture']}")
+        tree = arc["capture_clock"] - capture["pin"]
         if arc["check"] == "setup":
-            value = arc["data"] + arc["library"] - arc["capture_clock"] + launch["ref_late"] - launch["mean_pin"]
+            value = arc["data"] + arc["library"] - tree + launch["ref_late"] - launch["mean"]
             keep((arc["port"], arc["capture"], "setup_rising", arc["edge"]), value)
         elif arc["check"] == "hold":
-            value = arc["capture_clock"] + arc["library"] - arc["data"] - launch["ref_early"] + launch["mean_pin"]
+            value = tree + arc["library"] - arc["data"] - launch["ref_early"] + launch["mean"]
             keep((arc["port"], arc["capture"], "hold_rising", arc["edge"]), value)
         else:
             fail(f"unknown check {arc['check']}")
     for arc in outputs:
         if arc["check"] != "setup":
             continue
-        capture = clocks.get(arc["capture"])
-        if capture is None:
-            fail(f"no clock line for {arc['capture']}")
-        value = arc["arrival"] - capture["ref_late"] + capture["mean_pin"]
+        launch, capture = clocks.get(arc["launch"]), clocks.get(arc["capture"])
+        if launch is None or capture is None:
+            fail(f"no clock line for {arc['launch']} or {arc['capture']}")
+        value = arc["arrival"] - launch["pin"] - capture["ref_late"] + capture["mean"]
         keep((arc["port"], arc["launch"], "rising_edge", arc["edge"]), value)
     return needed
 
@@ -134,8 +139,8 @@ def shortest_outputs(clocks, outputs):
     for arc in outputs:
         if arc["check"] != "hold":
             continue
-        capture = clocks[arc["capture"]]
-        value = arc["arrival"] - capture["ref_early"] + capture["mean_pin"]
+        value = arc["arrival"] - clocks[arc["launch"]]["pin"] - clocks[arc["capture"]]["ref_early"] + \
+            clocks[arc["capture"]]["mean"]
         key = (arc["port"], arc["launch"], "rising_edge", arc["edge"])
         shortest[key] = min(value, shortest.get(key, value))
     return shortest
