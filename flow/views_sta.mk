@@ -64,10 +64,12 @@ $(call run_wrapper,$(1),$(2),$(3),$(BROKEN_STA)/views_sta_$(1),$(BROKEN_STA)/vie
   || { tail -5 $(BROKEN_STA)/views_sta_$(1).log; exit 1; }
 @if $(call compare_wrapper,$(4),$(5),$(1),$(BROKEN_STA)/views_sta_$(1),$(BROKEN_STA)/views_sta_$(1).log,$(BROKEN_STA)/views_sta_$(1)_$(4).txt) \
   > /dev/null 2>&1; then echo "views-sta-broken: the broken $(notdir $(5)) passed"; exit 1; fi
-@grep -q "^FAIL [a-z]* $(6) $(7) $(4) .*optimistic by $(8)" $(BROKEN_STA)/views_sta_$(1)_$(4).txt \
-  || { echo "views-sta-broken: the broken $(notdir $(5)) failed, but not at $(6) $(7)"; \
+@awk '$$1 == "FAIL" && $$3 == "$(6)" && $$4 == "$(7)" && $$5 == "$(4)" {match($$0, /optimistic by [0-9.]+/); \
+  found = substr($$0, RSTART + 14, RLENGTH - 14); if (found - $(8) < 0.01 && $(8) - found < 0.01) seen = 1} \
+  END {exit !seen}' $(BROKEN_STA)/views_sta_$(1)_$(4).txt \
+  || { echo "views-sta-broken: the broken $(notdir $(5)) failed, but not at $(6) $(7) by $(8) ps"; \
   $(call report_summary,$(BROKEN_STA)/views_sta_$(1)_$(4).txt); exit 1; }
-@! grep "^FAIL " $(BROKEN_STA)/views_sta_$(1)_$(4).txt | grep -v "^FAIL [a-z]* $(6) " \
+@! awk '$$1 == "FAIL" && NF > 1 && $$3 != "$(6)"' $(BROKEN_STA)/views_sta_$(1)_$(4).txt | grep . \
   || { echo "views-sta-broken: the broken $(notdir $(5)) failed at other ports too"; exit 1; }
 @grep "^FAIL " $(BROKEN_STA)/views_sta_$(1)_$(4).txt
 endef

@@ -202,7 +202,7 @@ def main():
             print(f"views_sta.py: {problem}", file=sys.stderr)
         print(f"views_sta.py: {args.view}: {len(problems)} problems, see {args.report}", file=sys.stderr)
         return 1
-    print(f"views_sta.py: {args.view}: every {args.check} arc agrees with the block's timing, see {args.report}")
+    print(f"views_sta.py: {args.view}: every {args.check} arc agrees with the block's timing")
     return 0
 
 

@@ -8,6 +8,12 @@ if {[llength $cell] != 1} {
 }
 read_liberty -min $::env(WRAPPER_MIN_VIEW)
 
+# OpenSTA does not warn when the min view has no cell of the max view's name;
+# it times hold with the max view instead.
+if {[llength [get_lib_cells -quiet */$::env(DESIGN_TOP)]] != 2} {
+  error "views_sta: no cell $::env(DESIGN_TOP) in $::env(WRAPPER_MIN_VIEW)"
+}
+
 # WRAPPER NETLIST
 # One instance of the block, with every pin of the max view on a port of the
 # same name
