@@ -354,9 +354,106 @@ freeze*) open only in frames that hold a match at their stage, which gave
 39.1% at placement (run r11) and 40.0% on the final layout (runs r20, r23
 and r24): the clock tree, the hold buffers and the ECO's repair buffers add
 power that runs in every frame. The figure meets the limit with no margin.
-The power that stays in quarter rate is mostly the clock tree down to the
-stage gates and the flops on free-running clocks (see the breakdown by part
-in ``build/krh/reports/power_runs.txt``).
+
+Power by part
+~~~~~~~~~~~~~
+
+``make power-breakdown`` splits the standard-cell power of the three runs by
+part from the same activity and parasitics. A clock cell with no gate above
+it belongs to the trunk when some gate lies below it and to a free-running
+branch otherwise. A logic cell belongs to the unit of the nearest register,
+SRAM or output port that it feeds. Excess is quarter rate less idle plus a
+quarter of (full rate less idle).
+
+.. list-table:: Standard-cell power by part on the release 1.1 layout (mW, run r28)
+   :header-rows: 1
+
+   * - part
+     - full rate
+     - quarter rate
+     - idle
+     - excess
+   * - clock trunk, root nets included
+     - 0.731
+     - 0.731
+     - 0.731
+     - 0.000
+   * - clock branches to free-running registers and SRAMs
+     - 0.882
+     - 0.882
+     - 0.882
+     - 0.000
+   * - clock gates and the trees below them
+     - 3.536
+     - 1.238
+     - 0.108
+     - 0.273
+   * - flops on gated clocks
+     - 5.408
+     - 1.785
+     - 0.085
+     - 0.369
+   * - own flops on free-running clocks
+     - 0.119
+     - 0.120
+     - 0.119
+     - 0.001
+   * - pass-through and synchronizer flops
+     - 0.757
+     - 0.757
+     - 0.757
+     - 0.000
+   * - hold repair buffers
+     - 0.336
+     - 0.053
+     - 0.000
+     - -0.031
+   * - slew and setup repair buffers
+     - 2.237
+     - 0.625
+     - 0.000
+     - 0.066
+   * - port buffers and scan enable tree
+     - 0.071
+     - 0.004
+     - 0.000
+     - -0.014
+   * - logic, correlator
+     - 3.830
+     - 1.318
+     - 0.000
+     - 0.361
+   * - logic, network engine
+     - 4.435
+     - 1.459
+     - 0.000
+     - 0.350
+   * - logic, every other unit
+     - 0.777
+     - 0.253
+     - 0.000
+     - 0.061
+   * - leakage
+     - 0.027
+     - 0.028
+     - 0.039
+     - -0.008
+   * - total
+     - 23.143
+     - 9.253
+     - 2.720
+     - 1.427
+
+The excess does not come from work that the quarter-rate run wastes. Per
+match the core's gates pass the same number of clock edges in both runs
+(25.2 and 24.4 cycles for a lane gate of the engine, run r28). The full-rate
+window holds 115 matches in 152 frames, because its case loads tiles while
+it runs, and the quarter-rate window holds 39. Quarter rate therefore does
+0.339 of the full-rate work, and its power lies 0.39 mW below idle plus that
+share. With the work per match fixed, quarter rate reaches 37% of full rate
+only when 1.095 mW leaves every run, and a saving on the work per match
+raises the ratio. Of idle's 2.720 mW, the pass-through flops take 0.753 mW
+and the clock trunk and free-running branches 1.613 mW (run r28).
 
 Timing plan
 -----------
