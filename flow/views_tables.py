@@ -6,6 +6,8 @@ import re
 import sys
 from fnmatch import fnmatch
 
+from view_arcs import read_port_arcs
+
 # Interfaces in functional mode: name, ports, budget (ps), clock of the
 # budget, clock of the block's registers, period between the two, setup and
 # hold uncertainty (ps), all from the constraints
@@ -40,7 +42,7 @@ def parse_arguments():
                         help="the block's own port slacks of a corner (flow/port_slacks.tcl), set beside the models")
     parser.add_argument("--arcs", nargs=2, action="append", metavar=("CORNER", "REPORT"), required=True,
                         help="the block's port arc report of a corner (flow/port_slacks.tcl), for the delay of the "
-                             "driving cell to each input pin")
+                             "driving cell to each input pin and of each clock port's driving cell")
     parser.add_argument("--run", required=True, help="run name quoted in the output")
     parser.add_argument("--update", help="a document whose generated tables are replaced in place")
     return parser.parse_args()
@@ -111,8 +113,9 @@ def supply_rows(pins):
 
 # LIBERTY
 def read_arcs(path):
-    """Port arcs of the timing model: {pin: [{related, type, tables}]}"""
+    """Port arcs of the timing model, {pin: [{related, type, tables}]}, and {pin: capacitance}"""
     arcs = {}
+    capacitances = {}
     pin = None
     arc = None
     table = None
@@ -123,6 +126,15 @@ def read_arcs(path):
             if match:
                 pin = match.group(1)
                 arcs.setdefault(pin, [])
+                arc = None
+                continue
+            # A bus carries a capacitance of its own ahead of its pins.
+            if text.startswith("bus("):
+                pin = arc = None
+                continue
+            match = re.match(r"capacitance\s*:\s*([-+0-9.eE]+)\s*;", text)
+            if match and pin and arc is None and pin not in capacitances:
+                capacitances[pin] = float(match.group(1))
                 continue
             if text.startswith("timing()"):
                 arc = {"related": None, "type": None, "tables": {}}
@@ -147,37 +159,36 @@ def read_arcs(path):
             if match and table:
                 arc["tables"][table]["values"] = [float(value) for value in match.group(1).split(",")]
                 table = None
-    return arcs
+    return arcs, capacitances
 
 
-def at_load(table):
+def at_load(table, load=None):
     index, values = table["index"], table["values"]
-    if index is None or len(values) == 1:
+    if len(values) == 1:
         return values[0]
-    position = min(max(bisect.bisect_left(index, LOAD_FF), 1), len(index) - 1)
+    if index is None or len(index) != len(values) or load is None:
+        raise SystemExit("views_tables.py: a table of several values without a matching load index")
+    position = min(max(bisect.bisect_left(index, load), 1), len(index) - 1)
     x0, x1 = index[position - 1], index[position]
     y0, y1 = values[position - 1], values[position]
-    return y0 + (y1 - y0) * (LOAD_FF - x0) / (x1 - x0)
+    return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-def read_drives(path):
-    """{(port, edge, check, capture clock): delay of the driving cell to the pin} of an arc report"""
+def read_drives(inputs):
+    """{(port, edge, check, capture clock): delay of the driving cell to the pin} of the arc report's inputs"""
     drives = {}
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if words and words[0] == "input" and len(words) == 11:
-                key = (words[1], words[2], words[3], words[4])
-                drives[key] = max(float(words[7]), drives.get(key, float(words[7])))
+    for arc in inputs:
+        key = (arc["port"], arc["edge"], arc["check"], arc["capture"])
+        drives[key] = max(arc["drive"], drives.get(key, arc["drive"]))
     return drives
 
 
-def extreme(arcs, patterns, clock, kind, margin_of):
-    """(largest arc value, its pin, smallest margin, its pin) over the interface's pins and both edges;
-    margin_of(pin, edge, value) gives the margin of one arc"""
+def extreme(arcs, capacitances, patterns, clock, kind, margin_of):
+    """(largest arc value, its pin, smallest arc value, its pin, smallest margin, its pin) over the
+    interface's pins and both edges; margin_of(pin, edge, value) gives the margin of one arc"""
     names = {"setup": "setup_rising", "hold": "hold_rising", "output": "rising_edge"}
     tables = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
-    largest = smallest = None
+    largest = shortest = worst = None
     for pin, pin_arcs in arcs.items():
         if not any(fnmatch(pin, pattern) for pattern in patterns):
             continue
@@ -187,15 +198,27 @@ def extreme(arcs, patterns, clock, kind, margin_of):
             for name, edge in tables.items():
                 if name not in arc["tables"]:
                     continue
-                value = at_load(arc["tables"][name])
+                table = arc["tables"][name]
+                if kind == "output":
+                    # Every timer indexes the table by the net's total
+                    # capacitance, which holds the pin's own.
+                    if pin not in capacitances:
+                        raise SystemExit(f"views_tables.py: the output pin {pin} has no capacitance")
+                    value = at_load(table, LOAD_FF + capacitances[pin])
+                elif len(table["values"]) != 1:
+                    raise SystemExit(f"views_tables.py: the {kind} arc of {pin} to {clock} is not a single value")
+                else:
+                    value = at_load(table)
                 margin = margin_of(pin, edge, value)
                 if largest is None or value > largest[0]:
                     largest = (value, pin)
-                if smallest is None or margin < smallest[0]:
-                    smallest = (margin, pin)
+                if shortest is None or value < shortest[0]:
+                    shortest = (value, pin)
+                if worst is None or margin < worst[0]:
+                    worst = (margin, pin)
     if largest is None:
         return None
-    return largest + smallest
+    return largest + shortest + worst
 
 
 def main():
@@ -205,12 +228,13 @@ def main():
     min_libs = dict(args.min_lib)
     arc_reports = dict(args.arcs)
     for corner, path, arrivals_path in args.lib:
-        arcs = read_arcs(path)
+        arcs, capacitances = read_arcs(path)
         if corner not in min_libs or corner not in arc_reports:
             print(f"views_tables.py: no min view or no arc report for corner {corner}", file=sys.stderr)
             return 1
-        min_arcs = read_arcs(min_libs[corner])
-        drives = read_drives(arc_reports[corner])
+        min_arcs, min_capacitances = read_arcs(min_libs[corner])
+        clocks, inputs, _, _ = read_port_arcs(arc_reports[corner])
+        drives = read_drives(inputs)
         with open(arrivals_path) as stream:
             arrivals = {words[0]: float(words[1]) for words in map(str.split, stream) if len(words) == 2}
         for clock in CLOCKS:
@@ -225,6 +249,15 @@ def main():
             if clock not in arrivals:
                 print(f"views_tables.py: {arrivals_path} has no arrival of {clock}", file=sys.stderr)
                 return 1
+            if abs(arrivals[clock] - clocks[clock]["mean_pin"]) > 0.001:
+                print(f"views_tables.py: {arrivals_path} gives {clock} {arrivals[clock]:.3f} ps, "
+                      f"{arc_reports[corner]} {clocks[clock]['mean_pin']:.3f} ps", file=sys.stderr)
+                return 1
+
+        # Each clock's arcs count from its own pin. The pins keep the offset
+        # of the block's own timing (the mid delay of each clock port's
+        # driving cell), so the ctl_clk chain's margins hold it too.
+        pins = {clock: clocks[clock]["pin"] for clock in CLOCKS}
 
         def drive(pin, edge, check, clock):
             key = (pin, edge, check, clock)
@@ -235,35 +268,40 @@ def main():
         for name, patterns, budget, reference, clock, period, setup_uncertainty, hold_uncertainty in \
                 INTERFACES + [CROSSING["input"]]:
             arrival = arrivals[reference]
-            # A chip timer lets the neighbour launch at the mean arrival plus
-            # the budget and adds the driving cell's delay to the pin.
-            setup = extreme(arcs, patterns, clock, "setup",
-                            lambda pin, edge, value: period - setup_uncertainty - value - arrival - budget
-                            - drive(pin, edge, "setup", clock))
-            hold = extreme(arcs, patterns, clock, "hold",
-                           lambda pin, edge, value: arrival + drive(pin, edge, "hold", clock) - hold_uncertainty - value)
+            launch, capture = pins[reference], pins[clock]
+            # A chip timer lets the neighbour launch at its clock pin plus the
+            # mean arrival plus the budget and adds the driving cell's delay
+            # to the pin.
+            setup = extreme(arcs, capacitances, patterns, clock, "setup",
+                            lambda pin, edge, value: capture + period - setup_uncertainty - value
+                            - (launch + arrival + budget + drive(pin, edge, "setup", clock)))
+            hold = extreme(arcs, capacitances, patterns, clock, "hold",
+                           lambda pin, edge, value: launch + arrival + drive(pin, edge, "hold", clock)
+                           - (capture + value + hold_uncertainty))
             if setup and hold:
-                margins[(name, corner.upper(), "input setup")] = setup[2]
-                margins[(name, corner.upper(), "input hold")] = hold[2]
+                margins[(name, corner.upper(), "input setup")] = setup[4]
+                margins[(name, corner.upper(), "input hold")] = hold[4]
                 rows_in.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
-                                f"{setup[0]:.1f}", f"{setup[2]:.1f}", f"{hold[0]:.1f}", f"{hold[2]:.1f}",
-                                f"``{setup[3]}``, ``{hold[3]}``"])
+                                f"{setup[0]:.1f}", f"{setup[4]:.1f}", f"{hold[0]:.1f}", f"{hold[4]:.1f}",
+                                f"``{setup[5]}``, ``{hold[5]}``"])
 
         for name, patterns, budget, reference, clock, period, setup_uncertainty, hold_uncertainty in \
                 INTERFACES + [CROSSING["output"]]:
             arrival = arrivals[reference]
-            output = extreme(arcs, patterns, clock, "output",
-                             lambda pin, edge, value: arrival + period - setup_uncertainty - budget - value)
+            launch, capture = pins[clock], pins[reference]
+            output = extreme(arcs, capacitances, patterns, clock, "output",
+                             lambda pin, edge, value: capture + arrival + period - setup_uncertainty - budget
+                             - (launch + value))
             # Hold at an output, from the min view: the neighbour captures at
             # the mean arrival with an output delay of 0.
-            hold = extreme(min_arcs, patterns, clock, "output",
-                           lambda pin, edge, value: value - arrival - hold_uncertainty)
+            hold = extreme(min_arcs, min_capacitances, patterns, clock, "output",
+                           lambda pin, edge, value: launch + value - (capture + arrival + hold_uncertainty))
             if output and hold:
-                margins[(name, corner.upper(), "output setup")] = output[2]
-                margins[(name, corner.upper(), "output hold")] = hold[2]
+                margins[(name, corner.upper(), "output setup")] = output[4]
+                margins[(name, corner.upper(), "output hold")] = hold[4]
                 rows_out.append([name, corner.upper(), f"{budget:.0f}", f"{arrival:.1f}",
-                                 f"{output[0]:.1f}", f"{output[2]:.1f}", f"{hold[2] + arrival + hold_uncertainty:.1f}",
-                                 f"{hold[2]:.1f}", f"``{output[3]}``, ``{hold[3]}``"])
+                                 f"{output[0]:.1f}", f"{output[4]:.1f}", f"{hold[2]:.1f}",
+                                 f"{hold[4]:.1f}", f"``{output[5]}``, ``{hold[5]}``"])
 
     if not (rows_in and rows_out and rows_clock):
         print("views_tables.py: the Liberty views have no port or clock tree arcs", file=sys.stderr)
@@ -289,7 +327,8 @@ def main():
                   ["interface", "corner", "budget", "mean arrival", "largest setup arc", "setup margin",
                    "largest hold arc", "hold margin", "worst pins (setup, hold)"], rows_in),
         "Outputs (ps)":
-            table("Outputs (ps)", liberty_note + " (clock to output at 5 fF; hold from the min views)",
+            table("Outputs (ps)", liberty_note + " (clock to output at 5 fF plus the pin's own capacitance; hold from "
+                                               "the min views)",
                   ["interface", "corner", "budget", "mean arrival", "longest clock to output", "setup margin",
                    "shortest clock to output", "hold margin", "worst pins (setup, hold)"],
                   rows_out),
