@@ -177,7 +177,7 @@ $(REPORTS)/final.png: $(BUILD)/6_final.odb flow/picture.py
 # four threads so that the whole stays within the machine.
 SIGNOFF_OUT := build/signoff/krh
 SIGNOFF_JOBS ?= 3
-SIGNOFF_PARTS := signoff-run picture-final picture-units own-checks own-checks-broken scan-flush scan-flush-broken reset-sim reset-sim-broken power views views-broken views-compare views-compare-broken
+SIGNOFF_PARTS := signoff-run picture-final picture-units own-checks own-checks-broken scan-flush scan-flush-broken reset-sim reset-sim-broken power power-breakdown views views-broken views-compare views-compare-broken views-sta views-sta-broken
 
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_PARTS) \

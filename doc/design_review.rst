@@ -163,8 +163,12 @@ final netlists.
      - A 20 ps bound in the integration notes, added to the uncertainty
        between the clocks in the constraints.
      - the constraints (``flow/krh.sdc``) and ``signoff --early``
-     - done: the constraints add 20 ps, and sign-off's constraint checks pass
-       (run r27). The bound at the ports is the chip's to check.
+     - open: the constraints add 20 ps, and sign-off's constraint checks pass
+       (run r27). The bound at the ports is the chip's to check. Sign-off
+       took the edges aligned at the inputs of the two clock ports' BUFx4,
+       which puts ``clk`` 43.0 ps (SS) after ``ctl_clk`` at the pins.
+       Aligned at the pins, ``scan_in[23]`` would miss hold by 15.8 ps at
+       SS, computed from the views and not timed (run r32).
    * - C4
      - A control reset leaves queued matches whose set the host may not
        rewrite.

@@ -241,7 +241,11 @@ Clocks, resets and modes
 
 ``clk`` (0.9375 ns) and ``ctl_clk`` (1.875 ns) enter as ports with aligned
 rising edges. The constraints create both on their ports and time every path
-between them as one core period. There are no synchronizers between them.
+between them as one core period. Sign-off drives each clock port through
+the BUFx4 of the port budgets, so the edges are aligned at those drivers'
+inputs, and the lighter ``ctl_clk`` port reaches its pin 43.0 ps ahead of
+``clk`` at SS (run r32). The integration notes give the alignment that
+chip integration must keep. There are no synchronizers between them.
 The core tree is built first, and the control tree's root is padded so that
 the mean arrivals at the registers match within 20 ps at SS and at FF (review
 finding R12). The estimated clock wires make the core tree look slower than
