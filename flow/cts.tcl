@@ -235,8 +235,14 @@ foreach inst [$block getInsts] {
 # Both trees come from one call, and the control tree's root is padded
 # below. Buffers are of the flops' threshold flavour. Leaves are kept small
 # enough that one buffer meets the clock-pin slew limit after routing.
-set tree_buffers [list BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) BUFx8_ASAP7_75t_$::env(PRIMARY_TAG) BUFx12_ASAP7_75t_$::env(PRIMARY_TAG)]
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_$::env(PRIMARY_TAG) \
+#
+# A leaf of 12 registers within 20 um loads its buffer with about 8 fF, which
+# a BUFx4 drives at 15 ps of slew at TT. Larger buffers met the slew limit
+# with wide margin and took most of the clock power in every cycle, so the
+# tree is built from BUFx2 to BUFx8.
+set tree_buffers [list BUFx2_ASAP7_75t_$::env(PRIMARY_TAG) BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) BUFx8_ASAP7_75t_$::env(PRIMARY_TAG)]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx8_ASAP7_75t_$::env(PRIMARY_TAG) \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -dont_use_dummy_load
 
@@ -279,7 +285,7 @@ foreach net [$block getNets] {
   }
 }
 set hung_leaves 0
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$::env(PRIMARY_TAG)]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_TAG)]
 foreach sinks $branch_nets {
   set branch [[lindex $sinks 0] getNet]
   foreach group [split_groups $sinks 12 20] {
