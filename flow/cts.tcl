@@ -457,9 +457,13 @@ detailed_placement
 # The tree builder balances the gated branches coarsely. After it the
 # registers of the early gates arrived up to 190 ps ahead of those they
 # feed, which cost the correlator 100 ps of setup at SS after global
-# routing. Buffers ahead of each early gate's clock pin bring its registers
-# towards the late end of the tree. A buffer there takes 35 to 55 ps at SS,
-# so each round adds only whole steps of 40 ps and never overshoots.
+# routing. Buffers between each early gate and its branch bring its
+# registers towards the late end of the tree. A buffer there takes 35 to
+# 55 ps at SS, so each round adds only whole steps of 40 ps and never
+# overshoots. The buffers sit behind the gate, where they switch only while
+# it is open. Ahead of the gate they ran in every cycle; the gate's enable
+# now meets its setup at a clock up to 320 ps earlier, which its one-flop
+# path leaves room for.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -542,11 +546,11 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set location [center [$inst getBBox]]
-    set pin [get_pins [$inst getName]/CLK]
     for {set index 0} {$index < min($buffers, 8)} {incr index} {
       set x [expr {double([lindex $location 0]) / $dbu}]
       set y [expr {double([lindex $location 1]) / $dbu}]
-      insert_buffer -buffer_cell $balance_cell -load_pins $pin -location [list $x $y] \
+      set gated_net [get_nets [[[$inst findITerm GCLK] getNet] getName]]
+      insert_buffer -buffer_cell $balance_cell -net $gated_net -location [list $x $y] \
         -buffer_name clk_balance$balance_buffers -net_name clk_balance_net$balance_buffers
       incr inserted
       incr balance_buffers
