@@ -236,10 +236,11 @@ foreach inst [$block getInsts] {
 # below. Buffers are of the flops' threshold flavour. Leaves are kept small
 # enough that one buffer meets the clock-pin slew limit after routing.
 #
-# A leaf of 12 registers within 20 um loads its buffer with about 8 fF, which
-# a BUFx4 drives at 15 ps of slew at TT. Larger buffers met the slew limit
-# with wide margin and took most of the clock power in every cycle, so the
-# tree is built from BUFx2 to BUFx8.
+# A leaf of 12 registers within 20 um loads its buffer with about 8 fF.
+# Built from BUFx4 to BUFx12, the tree met the clock-pin slew limit with wide
+# margin (26.1 ps at TT against 60 ps) and its buffers took most of the clock
+# power in every cycle. It is built from BUFx2 to BUFx8, and the builder
+# still takes BUFx8 for most of its buffers.
 set tree_buffers [list BUFx2_ASAP7_75t_$::env(PRIMARY_TAG) BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) BUFx8_ASAP7_75t_$::env(PRIMARY_TAG)]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx8_ASAP7_75t_$::env(PRIMARY_TAG) \
   -sink_clustering_buffer BUFx4_ASAP7_75t_$::env(PRIMARY_TAG) \
