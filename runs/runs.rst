@@ -287,3 +287,53 @@ record gives the tool's own lines.
      - 0 violations; drc, lvs and routing checks pass; SIGNOFF PASS with lock judged; views-compare passes on all four views
      - 10,536 um2 of cells; 65,967 cells
      - r27_release_1_1.rst
+   * - r28
+     - 505ec77
+     - power by part on the r24 layout (release 1.1) and on r24's clock-tree database
+     - (r24 layout)
+     - (r24 layout)
+     - (r24 layout)
+     - none
+     - not run
+     - quarter rate 40.0%; full-rate window holds 115 matches in 152 frames, quarter rate 39
+     - r28_power_breakdown.rst
+   * - r29
+     - 55724ec
+     - clock tree of BUFx2 to BUFx8, judged at the tree stage
+     - +1.74 (tree stage)
+     - not judged
+     - +7.60 ps
+     - not run
+     - not run
+     - quarter rate 40.0%, idle 2.612 mW, full rate 22.091 mW (tree stage; r24 there 40.3%)
+     - r29_clock_tree_strength.rst
+   * - r30
+     - 33ac410
+     - gate balancing buffers behind the gates, judged at the tree stage
+     - -5.00 (tree stage)
+     - not judged
+     - +6.86 ps
+     - not run
+     - not run
+     - quarter rate 39.4%, idle 2.387 mW, full rate 21.945 mW (tree stage)
+     - r30_balancing_behind_gates.rst
+   * - r31
+     - (branch, not taken)
+     - clock tree without the builder's latency balancing, judged at the tree stage
+     - -82.46 (tree stage)
+     - not judged
+     - +0.71 ps
+     - not run
+     - not run
+     - see record
+     - r31_no_latency_balancing.rst
+   * - r32
+     - a107974
+     - timing views read in OpenSTA as a one-instance wrapper, on the r24 layout
+     - (r24 layout)
+     - (r24 layout)
+     - (r24 layout)
+     - none
+     - views-sta passes at SS and FF on the corrected views; broken views fail
+     - (r24 layout)
+     - r32_views_in_a_timer.rst
