@@ -38,8 +38,8 @@ every cycle, the largest part of the trunk.
      - 103
      - 147
    * - hold buffers of the tree stage's repair
-     - 6,570 in all
-     - 8,668 inserted, +3.1% area
+     - 6,570, +2.3% area
+     - 8,668, +3.1% area
    * - setup WNS at SS after repair (ps)
      - -5.00
      - -83.31
