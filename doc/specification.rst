@@ -764,3 +764,16 @@ The flow changed after the freeze as follows. None of these changes the RTL.
   where setup through them keeps 5 ps; no cell moves and no wire changes.
   Reason: the ECO's full reroute left one input path at -0.32 ps of hold at
   FF in sign-off (run r22).
+- Clock tree stage for release 1.2 (commits 55724ec and 33ac410, runs r29
+  and r30): the trees are built from BUFx2 to BUFx8 with a BUFx8 root in
+  place of BUFx4 to BUFx12, and the gate balancing buffers sit between each
+  early gate and its branch instead of ahead of its clock pin. Reason: the
+  trunk and the free-running branches took 1.61 mW in every cycle with a
+  clock-pin slew of 26.1 ps against 60 ps, and idle power sets the
+  quarter-rate ratio (run r28).
+
+Release 1.2 changed no RTL. The RTL changes that the power breakdown of run
+r28 suggested, a clock gate at each SRAM and a match capture gate opened by
+``match_in_valid``, were estimated at 0.13 and 0.16 mW and not made. Neither
+brings quarter rate to 37%, the bench cannot see them, and the mutants stand
+at their bar.
