@@ -234,11 +234,13 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` (or `make`) | every stage from synthesis to GDS (with the ECO stage and the Vt trim after routing), then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs and the hand-off views; it fails if any part does |
+| `make signoff` (or `make`) | every stage from synthesis to GDS (with the ECO stage and the Vt trim after routing), then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs with their breakdown, the hand-off views, their comparison with the block's port timing and their check in a chip timer; it fails if any part does |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `trim`, `final` | the flow up to that stage; reports in `build/krh/reports/` |
 | `make views` | the hand-off views in `build/krh/views/` |
 | `make port-slacks` | the block's port timing at SS and FF: worst slack per interface and the parts of every port arc's worst path, from which the views' arcs are written |
 | `make views-compare` | every port arc of the four Liberty views against the block's port timing (a part of `make signoff`) |
+| `make views-sta` | the four Liberty views read in OpenSTA as a one-instance wrapper at SS and FF, every port arc's slack against the block's own (a part of `make signoff`) |
+| `make power-breakdown` | standard-cell power of the three power runs by part: clock trunk, free-running and gated branches, flops by clock, repair buffers, logic by unit, leakage, and the matches each window holds (a part of `make signoff`) |
 | `make model-trace RUN=r25` | the old model writer's input arcs against the block's port timing, split into parts (not a sign-off part) |
 | `make views-tables RUN=r27 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port timing |
 | `make scan-flush`, `reset-sim`, `own-checks`, `power` | one own check on the final layout |
@@ -262,3 +264,4 @@ on the release layout in runs r23, r24 and r27).
 | `own-checks` | utilization, macro keep-outs, SLVT share (at most 32%), share of the head's own flops behind clock gates (at least 90%) |
 | `power` | idle and quarter-rate standard-cell power against full rate (at most 15% and 40%) |
 | `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (runs r25 and r27; seen to fail on two altered views in both) |
+| `views-sta` | every port arc of the Liberty views in a chip timer against the block's own port slack; fails where the wrapper is more than 0.01 ps optimistic once the measured parts of the clock pins and the data driving cell are taken out (run r32; seen to fail on two altered views) |
