@@ -168,7 +168,82 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+# SETUP
+# Where the ECO's setup repair stopped short of zero at SS, each
+# regular-threshold logic cell on the failing path becomes its
+# low-threshold twin of the same size and pin shapes. A swap stays only
+# where it gains setup and hold through the cell keeps the hold margin at
+# every corner. Cells that the hold trim above changed are left as they are.
+proc hold_slack_through {pin} {
+  set path [lindex [find_timing_paths -path_delay min -through $pin] 0]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+set sped {}
+for {set round 0} {$round < 5} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]
+  if {![llength $paths]} {
+    break
+  }
+  set candidates {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set regular [get_property $cell ref_name]
+      if {![string match *$tag_regular $regular] || [dict exists $swapped $name] || [dict exists $sped $name]
+          || [dict exists $refused $name] || [dict exists $candidates $name] || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $regular]} {
+        continue
+      }
+      dict set candidates $name [list $regular [get_full_name $pin]]
+    }
+  }
+  set changed 0
+  dict for {name candidate} $candidates {
+    lassign $candidate regular pin_name
+    set pin [get_pins $pin_name]
+    set master [[ord::get_db] findMaster $regular]
+    set low [string range $regular 0 end-[string length $tag_regular]]$tag_low
+    set twin [[ord::get_db] findMaster $low]
+    if {$twin eq "NULL" || ![same_shapes $twin $master]} {
+      dict set refused $name "no twin of the same shapes"
+      continue
+    }
+    set before [setup_slack_through $pin]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$low] 0]
+    set after [setup_slack_through $pin]
+    set hold [hold_slack_through $pin]
+    if {$after <= $before || $hold < $hold_margin} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$regular] 0]
+      dict set refused $name [format "setup through it %.2f to %.2f ps, hold %.2f ps" $before $after $hold]
+      continue
+    }
+    dict set sped $name [list $regular $low $before $after]
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+
 set file [open $summary a]
+foreach {name swap} $sped {
+  lassign $swap regular low before after
+  set line [format "sped up %s: %s to %s, setup through it %.2f to %.2f ps at SS" $name $regular $low $before $after]
+  puts $line
+  puts $file $line
+}
+puts $file "cells sped up: [dict size $sped]"
 foreach {name swap} $swapped {
   lassign $swap low regular before after
   set line [format "swapped %s: %s to %s, setup through it %.2f to %.2f ps at SS" $name $low $regular $before $after]
