@@ -772,6 +772,12 @@ The flow changed after the freeze as follows. None of these changes the RTL.
   clock-pin slew of 26.1 ps against 60 ps, and idle power sets the
   quarter-rate ratio (run r28).
 
+- Vt trim for release 1.2 (commit f84c82a, run r34): on a path that the
+  ECO's setup repair left short at SS, each regular-threshold logic cell
+  becomes its low-threshold twin of the same size and pin shapes, where hold
+  through it keeps 2 ps at every corner. Reason: release 1.2's first routed
+  ECO missed setup at SS by 6.22 ps on three endpoints (run r33).
+
 Release 1.2 changed no RTL. The RTL changes that the power breakdown of run
 r28 suggested, a clock gate at each SRAM and a match capture gate opened by
 ``match_in_valid``, were estimated at 0.13 and 0.16 mW and not made. Neither
