@@ -28,9 +28,9 @@ Two of the three endpoints now meet setup, with hold unchanged. The third,
 cell: its 16 logic cells are all low-threshold already. The path misses
 because of skew. The launching register sits behind the product gate, whose
 branch got two gate balancing buffers, and the capturing register behind
-the partial-sum gate, which got none; the capture clock arrives 42.5 ps
-before the launch clock (SS, after 30.4 ps of reconvergence pessimism is
-removed). The tree of run r24 had the same path at +2.67 ps.
+the partial-sum gate, which got none. With the derates the capture clock
+arrives 42.5 ps before the launch clock at SS, of which the removal of
+reconvergence pessimism gives back 30.4 ps. The tree of run r24 had the same path at +2.67 ps.
 
 What it decided: the setup trim is kept, since it repairs what it can
 without moving a cell or a wire. The last endpoint needs its capture
