@@ -9,6 +9,55 @@ log-variance and a rescaled score. It is one flat ASAP7 macro with a
 
 <img src="doc/images/krh_final.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
 
+## Release 1.2, in progress: clock power and the timing views in a chip timer
+
+Release 1.2 is **not signed off**; release 1.1 below stays the signed-off
+release. Its first clean-checkout run (run r33, `make signoff
+NUM_THREADS=12` from a clean checkout of commit 49c6b4e beside the locked
+limits and bench) built every stage to GDS, and sign-off failed on one
+check: setup at SS misses by 6.22 ps on three endpoints of the correlator
+(`slack`, 35 of 36 items). Every other sign-off check that ran passed,
+`lock` and `mutants` among them. The figures of that layout are not the
+release's; the table below stays that of release 1.1.
+
+What has changed since 1.1, and why:
+- The clock trees are built from BUFx2 to BUFx8 in place of BUFx4 to
+  BUFx12, and the gate balancing buffers sit behind the gates, where they
+  switch only while a gate is open (runs r29 and r30). Why: the power
+  breakdown of the release 1.1 layout (run r28, `make power-breakdown`)
+  put 1.61 mW of idle power in the clock trunk and the free-running
+  branches, at a clock-pin slew of 26.1 ps against 60 ps, and idle power
+  sets the quarter-rate ratio. At the tree stage quarter rate fell from
+  40.3% to 39.4% of full rate, idle from 2.799 to 2.387 mW and full rate
+  from 22.973 to 21.945 mW (runs r28 and r30).
+- The Liberty views are read in OpenSTA as the cell of a one-instance
+  wrapper at SS and FF (`make views-sta`, a part of `make signoff`, seen to
+  fail on two altered views). It found two errors of the arc writer in
+  release 1.1's views (run r32), now corrected: clock-to-output tables were
+  matched at 5 fF where every timer adds the output pin's own capacitance,
+  so output hold from the min views was optimistic by up to 91.5 ps at SS,
+  and the two arcs between the clocks counted one clock from the other's
+  pin (43.0 ps at SS). **Release 1.1's Liberty views carry both errors and
+  should not be used for hold or for the `ctl_clk` scan chain.** The views
+  of run r33's layout pass `views-sta` at every arc.
+- The Vt trim also speeds up regular-threshold cells on paths that the ECO
+  left short of setup (run r34). On run r33's ECO it repaired two of the
+  three endpoints; the last holds only low-threshold cells and misses on
+  42.5 ps of clock skew between two correlator branches.
+- No RTL changed, and the bench is held as locked.
+
+The quarter-rate aim of 37% is missed after three attempts (runs r29 to
+r31). The quarter-rate window holds 39 matches and the full-rate window 115,
+since the full-rate case loads tiles while it runs, so quarter rate does
+0.339 of the full-rate work and its power follows the matches (run r28).
+With the work per match fixed, 37% needs 1.095 mW off every run, and a
+saving on the work per match raises the ratio. A tree without the
+builder's latency balancing reached 38.4% at the tree stage but missed
+input setup into the free-running registers by 83 ps (run r31).
+
+Open for release 1.2: the last setup path of run r33, and then one
+clean-checkout run with `--record` and the release bars.
+
 ## Release 1.1: timing models from the block's own timing
 
 This is release 1.1 of `krh`. **It is signed off**. Its figures come from
@@ -135,7 +184,7 @@ run r24 (release 1.0, commit b69ae73), which built the same layout.
 | at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r27, 0faa65b |
 | static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r27, 0faa65b |
 | signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r27, 0faa65b |
-| timing models no more optimistic than the block (release 1.1) | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`) | r27, 0faa65b |
+| timing models no more optimistic than the block (release 1.1) | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`); read in a chip timer, output hold from the min views was optimistic by up to 91.5 ps at SS and the `ctl_clk` chain by 43.0 ps (missed, corrected since, see release 1.2) | r27, 0faa65b; r32 |
 | sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 28 passed, `lock` judged and passing, 6 not applicable | r27, 0faa65b |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
@@ -179,9 +228,11 @@ Closed:
 
 Open:
 - Quarter-rate power meets its limit with no margin: 40.0% of full rate
-  against at most 40% (run r27). The closure's aim of 37% at placement was
-  missed (39.1%, run r11); the clock tree, hold buffers and ECO buffers add
-  power that runs in every frame.
+  against at most 40% (run r27). The aim of 37% is missed after three
+  attempts on the clock tree (runs r29 to r31, best 39.4% at the tree stage
+  in run r30). The full-rate run's window holds 115 matches in 152 frames
+  and the quarter-rate window 39, so quarter rate does 0.339 of the
+  full-rate work, and 37% needs 1.095 mW off every run (run r28).
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
   65,967 without buffers and ties (run r27). No allowed `LANES` value comes
   near 50,000 cells (run r01).
