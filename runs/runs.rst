@@ -337,3 +337,23 @@ record gives the tool's own lines.
      - views-sta passes at SS and FF on the corrected views; broken views fail
      - (r24 layout)
      - r32_views_in_a_timer.rst
+   * - r33
+     - 49c6b4e
+     - release 1.2's clean-checkout run: every stage to GDS, sign-off and own checks
+     - -6.22 (sign-off)
+     - -8.32
+     - +2.01 ps SS, +2.06 ps FF (ECO report)
+     - none
+     - 0 violations; sign-off fails only slack (setup at SS)
+     - see record
+     - r33_release_1_2_first_run.rst
+   * - r34
+     - f84c82a
+     - Vt trim with setup swaps on a copy of r33's routed ECO
+     - -6.22 (trim stage)
+     - -6.22
+     - +2.01 ps SS, +2.06 ps FF
+     - none
+     - not run
+     - 4 cells sped up, 2 of 3 endpoints repaired
+     - r34_setup_trim.rst
