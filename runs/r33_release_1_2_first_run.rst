@@ -64,7 +64,41 @@ that path to -6.22 ps. Sign-off's ``slack`` check agrees::
 Run r34 traces the path: every cell on it is already low-threshold, and it
 misses on the skew between the correlator's product and partial-sum
 branches. Hold meets at every corner. Every other check of the sign-off
-run that had ended by the time of this record passed.
+run passed, ``lock``, ``mutants``, ``drc`` and ``lvs`` among them.
+``record`` wrote this run's figures into the work area's runs/signoff.csv;
+the committed file keeps release 1.1's.
+
+Power runs
+----------
+
+``build/krh/reports/power_runs.txt`` on this run's final layout, typical
+corner with extracted parasitics, against release 1.1 (run r27)::
+
+    run            window ns       total mW standard-cell mW   macro mW    ratio
+    full_rate      5056-9056         46.108           22.116     23.992   100.0%
+    quarter_rate   7650-11650        32.640            8.652     23.988    39.1%
+    idle           6459-10458        26.298            2.312     23.986    10.5%
+      gated share of own flops           98.7%  limit  90.0%  met
+    POWER RUNS MET
+
+.. list-table:: Standard-cell power on the final layout (mW)
+   :header-rows: 1
+
+   * - run
+     - r27 (release 1.1)
+     - r33
+   * - full rate
+     - 23.143
+     - 22.116
+   * - quarter rate
+     - 9.253 (40.0%)
+     - 8.652 (39.1%)
+   * - idle
+     - 2.720 (11.8%)
+     - 2.312 (10.5%)
+
+Full-rate and idle power are below release 1.1's. Quarter rate is 39.1%,
+not the aim's 37%.
 
 Views
 -----
@@ -85,6 +119,10 @@ What it decided
 ---------------
 
 Release 1.2 is not signed off by this run: setup at SS misses by 6.22 ps.
+Its sign-off ended in::
+
+    SIGNOFF FAIL krh (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The figures of this layout are not the release's. The setup trim of run
 r34 and a fix of the skew on the last path come before the next
 clean-checkout run.

@@ -46,6 +46,13 @@ What has changed since 1.1, and why:
   42.5 ps of clock skew between two correlator branches.
 - No RTL changed, and the bench is held as locked.
 
+| standard-cell power, final layout | release 1.1 (run r27) | run r33 (not signed off) |
+|---|---|---|
+| full rate | 23.143 mW | 22.116 mW |
+| quarter rate | 9.253 mW, 40.0% | 8.652 mW, 39.1% |
+| idle | 2.720 mW, 11.8% | 2.312 mW, 10.5% |
+| own flops gated | 98.7% | 98.7% |
+
 The quarter-rate aim of 37% is missed after three attempts (runs r29 to
 r31). The quarter-rate window holds 39 matches and the full-rate window 115,
 since the full-rate case loads tiles while it runs, so quarter rate does
