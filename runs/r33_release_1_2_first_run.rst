@@ -98,7 +98,17 @@ corner with extracted parasitics, against release 1.1 (run r27)::
      - 2.312 (10.5%)
 
 Full-rate and idle power are below release 1.1's. Quarter rate is 39.1%,
-not the aim's 37%.
+not the aim's 37%. ``make power-breakdown`` on the same activity puts the
+trunk at 0.505 mW (0.731 in run r28), the free-running branches at
+0.722 mW (0.882) and the gated branches at 2.889 mW at full rate (3.536);
+the windows again hold 115, 39 and 0 matches.
+
+The make target ended in ``signoff: a part failed``: the sign-off run. Every
+other part passed: ``OWN CHECKS MET``, ``SCAN FLUSH PASS``, ``RESET SIM
+PASS`` and their broken-input runs failing as they must, ``POWER RUNS MET``,
+the views' read-back with every broken view refused, ``views-compare`` with
+both broken views failing at the changed arc, and ``views-sta`` with both
+broken views failing at the changed port only.
 
 Views
 -----
