@@ -125,6 +125,12 @@ As in run r32, the arcs that read optimistic before the measured parts are
 taken out are AXI4-Lite input setup (port wire) and the ``ctl_clk`` chain
 (clock pins), and the residual stays within 0.001 ps.
 
+Layout picture
+--------------
+
+``build/krh/reports/final.png`` (``flow/picture.py`` on this run's final
+database) is committed as doc/images/krh_final_r33.png.
+
 What it decided
 ---------------
 

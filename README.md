@@ -29,11 +29,11 @@ What has changed since 1.1, and why:
   branches, at a clock-pin slew of 26.1 ps against 60 ps, and idle power
   sets the quarter-rate ratio. At the tree stage quarter rate fell from
   40.3% to 39.4% of full rate, idle from 2.799 to 2.387 mW and full rate
-  from 22.973 to 21.945 mW (runs r28 and r30).
+  from 22.973 to 21.945 mW (runs r28 on commit 505ec77 and r30 on commit 33ac410).
 - The Liberty views are read in OpenSTA as the cell of a one-instance
   wrapper at SS and FF (`make views-sta`, a part of `make signoff`, seen to
   fail on two altered views). It found two errors of the arc writer in
-  release 1.1's views (run r32), now corrected: clock-to-output tables were
+  release 1.1's views (run r32, commit a107974), now corrected: clock-to-output tables were
   matched at 5 fF where every timer adds the output pin's own capacitance,
   so output hold from the min views was optimistic by up to 91.5 ps at SS,
   and the two arcs between the clocks counted one clock from the other's
@@ -41,12 +41,12 @@ What has changed since 1.1, and why:
   should not be used for hold or for the `ctl_clk` scan chain.** The views
   of run r33's layout pass `views-sta` at every arc.
 - The Vt trim also speeds up regular-threshold cells on paths that the ECO
-  left short of setup (run r34). On run r33's ECO it repaired two of the
+  left short of setup (run r34, commit f84c82a). On run r33's ECO it repaired two of the
   three endpoints; the last holds only low-threshold cells and misses on
   42.5 ps of clock skew between two correlator branches.
 - No RTL changed, and the bench is held as locked.
 
-| standard-cell power, final layout | release 1.1 (run r27) | run r33 (not signed off) |
+| standard-cell power, final layout | release 1.1 (run r27, commit 0faa65b) | run r33, commit 49c6b4e (not signed off) |
 |---|---|---|
 | full rate | 23.143 mW | 22.116 mW |
 | quarter rate | 9.253 mW, 40.0% | 8.652 mW, 39.1% |
@@ -54,13 +54,16 @@ What has changed since 1.1, and why:
 | own flops gated | 98.7% | 98.7% |
 
 The quarter-rate aim of 37% is missed after three attempts (runs r29 to
-r31). The quarter-rate window holds 39 matches and the full-rate window 115,
+r31, commits 55724ec and 33ac410 and a branch not taken). The quarter-rate window holds 39 matches and the full-rate window 115,
 since the full-rate case loads tiles while it runs, so quarter rate does
 0.339 of the full-rate work and its power follows the matches (run r28).
 With the work per match fixed, 37% needs 1.095 mW off every run, and a
 saving on the work per match raises the ratio. A tree without the
 builder's latency balancing reached 38.4% at the tree stage but missed
 input setup into the free-running registers by 83 ps (run r31).
+
+The layout of run r33 is in doc/images/krh_final_r33.png (flow/picture.py
+on its final database); the picture at the top is release 1.1's.
 
 Open for release 1.2: the last setup path of run r33, and then one
 clean-checkout run with `--record` and the release bars.
