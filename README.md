@@ -238,11 +238,21 @@ Closed:
 
 Open:
 - Quarter-rate power meets its limit with no margin: 40.0% of full rate
-  against at most 40% (run r27). The aim of 37% is missed after three
-  attempts on the clock tree (runs r29 to r31, best 39.4% at the tree stage
-  in run r30). The full-rate run's window holds 115 matches in 152 frames
-  and the quarter-rate window 39, so quarter rate does 0.339 of the
-  full-rate work, and 37% needs 1.095 mW off every run (run r28).
+  against at most 40% (run r27, commit 0faa65b). The aim of 37% is missed
+  after three attempts on the clock tree (runs r29 to r31, best 39.4% at
+  the tree stage in run r30, commit 33ac410, and 39.1% on run r33's final
+  layout, commit 49c6b4e). The full-rate run's window holds 115 matches in
+  152 frames and the quarter-rate window 39, so quarter rate does 0.339 of
+  the full-rate work, and 37% needs 1.095 mW off every run (run r28, on
+  release 1.1's layout).
+- Release 1.2 is not signed off: run r33 (commit 49c6b4e) misses setup at
+  SS by 6.22 ps on one correlator path after the setup trim (run r34), and
+  its clean-checkout run with the release bars is still to come.
+- The timing views lack the port wire's delay on inputs (AXI4-Lite input
+  setup up to 13.9 ps optimistic in a chip timer), and block sign-off
+  places `clk` 43.0 ps after `ctl_clk` at the pins at SS, which chip
+  integration must keep (run r32, commit a107974; integration notes,
+  *Alignment of the two clocks*).
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
   65,967 without buffers and ties (run r27). No allowed `LANES` value comes
   near 50,000 cells (run r01).
