@@ -70,6 +70,9 @@ slack_table "routed ECO, func and shift"
 
 set hold_margin 2.0
 set setup_margin 5.0
+# The setup pass works on every path below this slack at SS, so that the
+# paths it leaves keep a little margin for sign-off.
+set setup_target 3.0
 set tag_low "_ASAP7_75t_L"
 set tag_regular "_ASAP7_75t_R"
 
@@ -170,10 +173,15 @@ for {set round 0} {$round < 5} {incr round} {
 
 # SETUP
 # Where the ECO's setup repair stopped short of zero at SS, each
-# regular-threshold logic cell on the failing path becomes its
-# low-threshold twin of the same size and pin shapes. A swap stays only
-# where it gains setup and hold through the cell keeps the hold margin at
-# every corner. Cells that the hold trim above changed are left as they are.
+# regular-threshold cell on the failing path becomes its low-threshold twin
+# of the same size and pin shapes. A swap stays only where it gains setup
+# and hold through the cell keeps the hold margin at every corner. Cells
+# that the hold trim above changed are left as they are.
+# The launching register is a candidate too: on run r33's ECO database the
+# last failing path, g_group[3].product[1][4]_reg to group_sum[18]_reg, held
+# only low-threshold logic and missed on clock skew (run r34). A register
+# also captures, so its swap stays only where setup at its own data pins
+# at SS does not fall below zero and hold there keeps the hold margin.
 proc hold_slack_through {pin} {
   set path [lindex [find_timing_paths -path_delay min -through $pin] 0]
   if {$path eq ""} {
@@ -182,9 +190,30 @@ proc hold_slack_through {pin} {
   return [get_property $path slack]
 }
 
+# Worst setup slack at SS and worst hold slack at any corner of the paths
+# that end at a register's data pins (D and SI).
+proc register_input_slacks {cell} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[lsearch -exact {D SI} [get_property $pin lib_pin_name]] < 0} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0]
+    if {$path ne ""} {
+      set setup [expr {min($setup, [get_property $path slack])}]
+    }
+    set path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+    if {$path ne ""} {
+      set hold [expr {min($hold, [get_property $path slack])}]
+    }
+  }
+  return [list $setup $hold]
+}
+
 set sped {}
 for {set round 0} {$round < 5} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0]
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_target]
   if {![llength $paths]} {
     break
   }
@@ -202,7 +231,7 @@ for {set round 0} {$round < 5} {incr round} {
       set name [get_full_name $cell]
       set regular [get_property $cell ref_name]
       if {![string match *$tag_regular $regular] || [dict exists $swapped $name] || [dict exists $sped $name]
-          || [dict exists $refused $name] || [dict exists $candidates $name] || [regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} $regular]} {
+          || [dict exists $refused $name] || [dict exists $candidates $name] || [regexp {^(DHL|DLL|ICG|TIE)} $regular]} {
         continue
       }
       dict set candidates $name [list $regular [get_full_name $pin]]
@@ -219,13 +248,30 @@ for {set round 0} {$round < 5} {incr round} {
       dict set refused $name "no twin of the same shapes"
       continue
     }
+    set register [regexp {^(DFF|SDF)} $regular]
+    if {$register} {
+      lassign [register_input_slacks [get_cells $name]] input_setup_before input_hold_before
+    }
     set before [setup_slack_through $pin]
     replace_cell [get_cells $name] [lindex [get_lib_cells */$low] 0]
     set after [setup_slack_through $pin]
     set hold [hold_slack_through $pin]
-    if {$after <= $before || $hold < $hold_margin} {
+    set inputs_kept 1
+    if {$register} {
+      lassign [register_input_slacks [get_cells $name]] input_setup input_hold
+      if {($input_setup < 0.0 && $input_setup < $input_setup_before)
+          || ($input_hold < $hold_margin && $input_hold < $input_hold_before)} {
+        set inputs_kept 0
+      }
+    }
+    if {$after <= $before || $hold < $hold_margin || !$inputs_kept} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */$regular] 0]
-      dict set refused $name [format "setup through it %.2f to %.2f ps, hold %.2f ps" $before $after $hold]
+      set reason [format "setup through it %.2f to %.2f ps, hold %.2f ps" $before $after $hold]
+      if {$register} {
+        append reason [format ", at its data pins setup %.2f to %.2f ps and hold %.2f to %.2f ps" \
+          $input_setup_before $input_setup $input_hold_before $input_hold]
+      }
+      dict set refused $name $reason
       continue
     }
     dict set sped $name [list $regular $low $before $after]
