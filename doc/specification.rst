@@ -777,6 +777,13 @@ The flow changed after the freeze as follows. None of these changes the RTL.
   becomes its low-threshold twin of the same size and pin shapes, where hold
   through it keeps 2 ps at every corner. Reason: release 1.2's first routed
   ECO missed setup at SS by 6.22 ps on three endpoints (run r33).
+  Then (commit f498e70, run r35) the launching register of such a path is a
+  candidate too, where setup at its own data pins at SS stays at or above
+  zero and hold there keeps 2 ps, and the pass works on every path below
+  3 ps at SS. Reason: the last of the three paths held only low-threshold
+  logic and missed on 42.5 ps of clock skew between the correlator's
+  product and partial-sum branches (run r34); a faster launch register
+  takes out the skew's effect without moving a cell or a wire.
 
 Release 1.2 changed no RTL. The RTL changes that the power breakdown of run
 r28 suggested, a clock gate at each SRAM and a match capture gate opened by

@@ -357,3 +357,13 @@ record gives the tool's own lines.
      - not run
      - 4 cells sped up, 2 of 3 endpoints repaired
      - r34_setup_trim.rst
+   * - r35
+     - f498e70
+     - Vt trim with launching registers on a copy of r33's routed ECO, then final stage, GDS and sign-off's timing checks
+     - +3.39 (sign-off)
+     - 0
+     - +2.42 ps SS, +1.71 ps FF (sign-off)
+     - none
+     - not run
+     - 20 cells sped up; slack, clocks, equiv, rtl, gatesim pass
+     - r35_launch_register_trim.rst
