@@ -362,7 +362,7 @@ record gives the tool's own lines.
      - Vt trim with launching registers on a copy of r33's routed ECO, then final stage, GDS and sign-off's timing checks
      - +3.39 (sign-off)
      - 0
-     - +2.42 ps SS, +1.71 ps FF (sign-off)
+     - +2.06 ps SS, +1.71 ps FF (sign-off)
      - none
      - not run
      - 20 cells sped up; slack, clocks, equiv, rtl, gatesim pass
