@@ -8,10 +8,9 @@ design, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs (``test=...``) and flow runs by their record in runs/.
 
 The status is that of the release commit, with the run that shows it. Run
-r27 (release 1.1: one clean-checkout run of the release's flow and
-sign-off, on the same layout as release 1.0's run r27) passed every bench
-run on the RTL and, from four start states, on the synthesized and the
-final netlists.
+r36 (release 1.2: one clean-checkout run of the release's flow and
+sign-off) passed every bench run on the RTL and, from four start states,
+on the synthesized and the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +29,7 @@ final netlists.
      - A 16 x 24-bit capture register per group, loaded on the layer's last
        cycle, and the frame slot table of the specification.
      - ``test=full_rate`` (bit-exact results and ``FIGURE cycles_per_match``)
-     - passes (run r27), 28 cycles per match
+     - passes (run r36), 28 cycles per match
    * - R2
      - A burst of matches holds the queue's single port, so the head's read
        slips and frames start late.
@@ -38,7 +37,7 @@ final netlists.
      - Two fixed read slots per frame, ``match_in_ready`` low for a transfer
        that would meet them, from a flop set a cycle ahead.
      - ``test=bursts``
-     - passes (run r27)
+     - passes (run r36)
    * - R3
      - Tags hold only coordinates, so a new image pair hits the old pair's
        tiles at equal coordinates.
@@ -46,7 +45,7 @@ final netlists.
      - Two register sets, a set bit in every match, copies taken at the
        queue head, and every tag cleared when a set is copied.
      - ``test=pair_switch``
-     - passes (run r27)
+     - passes (run r36)
    * - R4
      - Back-pressure as a match finishes lets a later result overwrite an
        earlier one.
@@ -54,7 +53,7 @@ final netlists.
      - An output FIFO of six entries. A frame takes a match only while free
        entries outnumber matches in flight.
      - ``test=backpressure``
-     - passes (run r27)
+     - passes (run r36)
    * - R5
      - A stop leaves matches half computed, which then finish with new
        weights.
@@ -62,7 +61,7 @@ final netlists.
      - Stopping drains the pipeline. STOPPED, the weight window and the bias
        copy act only when drained.
      - ``test=stop_restart``
-     - passes (run r27)
+     - passes (run r36)
    * - R6
      - Closed clock gates keep a synchronous reset away from their flops.
      - serious
@@ -70,8 +69,8 @@ final netlists.
        synchronizer, enable flop and one gated edge.
      - ``test=core_reset``, ``test=idle`` followed by a reset,
        ``test=both_resets``
-     - passes (run r27), and the four-state reset simulation of the final
-       netlist passes (run r27)
+     - passes (run r36), and the four-state reset simulation of the final
+       netlist passes (run r36)
    * - R7
      - An asynchronously asserted reset lets a port take a transfer that is
        then lost unseen.
@@ -80,7 +79,7 @@ final netlists.
        synchronized reset.
      - ``test=core_reset``, ``test=ctl_reset`` (transfers on the first and
        last edges of each reset)
-     - passes (run r27)
+     - passes (run r36)
    * - R8
      - A reset of one domain corrupts the command crossing: a phantom window
        write, or a read that never answers.
@@ -88,14 +87,14 @@ final netlists.
      - One-cycle strobes with an idle cycle, edge detection that follows the
        strobe in reset, SLVERR for an access cut off by a core reset.
      - ``test=core_reset``, ``test=ctl_reset``
-     - passes (run r27)
+     - passes (run r36)
    * - R9
      - A control reset clears the addresses under a tile load in progress.
      - serious
      - The core copies the active set at the queue head and loads use the
        copy only.
      - ``test=ctl_reset``
-     - passes (run r27)
+     - passes (run r36)
    * - R10
      - The west of the core is overloaded while the east is nearly empty.
      - serious
@@ -114,18 +113,18 @@ final netlists.
        runs on the first placed netlist.
      - power runs at placement and on the final layout (runs/), the leaves
        after the tree
-     - met: idle 11.8% of full rate on the final layout (run r27), 38 leaves
+     - met: idle 10.5% of full rate on the final layout (run r36), 38 leaves
        with only pass-through flops (run r08). Quarter rate meets its own
-       limit at 40.0%, with no margin (run r27).
+       limit at 39.1% (run r36), above the aim of 37% (runs r28 to r31).
    * - R12
      - The two clock trees have no skew budget.
      - minor
      - Core tree first, control root padded to match within 20 ps.
      - the mean arrivals after the tree (runs/)
      - met: on the routed and extracted final database the control tree
-       arrives 11.2 ps after the core tree at SS and 8.7 ps before it at FF
-       (sign-off extraction, run r27; first seen in run r22), after the ECO stage removed one root
-       pad and sized the next; before the ECO the control tree was 39.0 ps
+       arrives 7.6 ps after the core tree at SS and 3.6 ps before it at FF
+       (sign-off extraction, run r36). The ECO stage matches the two trees
+       on extracted wires; before it existed the control tree was 39.0 ps
        late at SS (run r20)
    * - R13
      - The usable period was overstated.
@@ -133,7 +132,8 @@ final netlists.
      - Stages sized for 700 ps of logic.
      - placed timing at SS (runs/)
      - met at placement, -0.85 ps (run r03). Routed and signed off, setup
-       at SS is +2.7 ps, on a correlator product register (run r27).
+       at SS is +3.4 ps, on a correlator partial-sum register (run r36),
+       after the Vt trim's setup pass (run r35).
    * - R14
      - The sizing rule rested on a wrong premise and left out hold buffers.
      - minor
@@ -147,7 +147,7 @@ final netlists.
      - serious
      - ``COMMIT`` per set invalidates its tags and copy before it answers.
      - ``test=pair_switch`` (pair P, rewrite, commit, pair Q)
-     - passes (run r27)
+     - passes (run r36)
    * - C2
      - The look-ahead loads tiles for the other set before its addresses are
        copied, and tags them with that set.
@@ -155,7 +155,7 @@ final netlists.
      - The look-ahead stops at the first match of the other set until that
        set is copied at the head.
      - ``test=pair_switch`` (both sets queued)
-     - passes (run r27)
+     - passes (run r36)
    * - C3
      - Skew between the two clock ports is unbounded and neither level's
        sign-off sees it.
@@ -164,11 +164,11 @@ final netlists.
        between the clocks in the constraints.
      - the constraints (``flow/krh.sdc``) and ``signoff --early``
      - open: the constraints add 20 ps, and sign-off's constraint checks pass
-       (run r27). The bound at the ports is the chip's to check. Sign-off
-       took the edges aligned at the inputs of the two clock ports' BUFx4,
-       which puts ``clk`` 43.0 ps (SS) after ``ctl_clk`` at the pins.
-       Aligned at the pins, ``scan_in[23]`` would miss hold by 15.8 ps at
-       SS, computed from the views and not timed (run r32).
+       (run r36). The bound at the ports is the chip's to check. Sign-off
+       takes the edges aligned at the inputs of the two clock ports' BUFx4,
+       which puts ``clk`` 40.4 ps (SS) after ``ctl_clk`` at the pins.
+       Aligned at the pins, ``scan_in[23]`` would miss hold by 14.0 ps at
+       SS, computed from the port timing and not timed (run r36).
    * - C4
      - A control reset leaves queued matches whose set the host may not
        rewrite.
@@ -176,7 +176,7 @@ final netlists.
      - Sets may be rewritten while stopped with ``ENABLE`` low. A rising
        ``ENABLE`` invalidates copies and tags.
      - ``test=ctl_reset``
-     - passes (run r27)
+     - passes (run r36)
    * - C5
      - A window access is accepted as stopped and acts after the head has
        started.
@@ -184,7 +184,7 @@ final netlists.
      - The core accepts or refuses each access when its strobe arrives and
        stays stopped until it ends.
      - ``test=stop_restart`` (access racing a restart)
-     - passes (run r27)
+     - passes (run r36)
    * - C6
      - A match that arrives as the head-level gate closes is accepted and
        lost.
@@ -192,7 +192,7 @@ final netlists.
      - The input register and the queue write are on the free-running clock.
      - ``test=idle`` (a match offered at each of 40 cycles after the
        previous result leaves, across the gate's closing)
-     - passes (run r27)
+     - passes (run r36)
 
 Changes to the plan since the review
 ------------------------------------
@@ -215,15 +215,15 @@ the bench.
        and needs all 16 layer-1 results, which the requantizer gives only
        after word 24.
      - ``test=full_rate`` (bit-exact at 28.00 cycles per match)
-     - passes (run r27)
+     - passes (run r36)
    * - The output FIFO holds six entries, not four.
      - A result enters the FIFO 134 cycles after its take, so five matches
        are in flight at full rate, and the rule of finding R4 would never let
        a frame start with four entries.
      - ``test=backpressure``, ``test=full_rate``
-     - passes (run r27)
+     - passes (run r36)
    * - Tags hold no register set.
      - Every tag is cleared when a set is copied, and only the active set's
        tiles are loaded, so a valid tag always belongs to the active set.
      - ``test=pair_switch``
-     - passes (run r27)
+     - passes (run r36)

@@ -243,8 +243,8 @@ Clocks, resets and modes
 rising edges. The constraints create both on their ports and time every path
 between them as one core period. Sign-off drives each clock port through
 the BUFx4 of the port budgets, so the edges are aligned at those drivers'
-inputs, and the lighter ``ctl_clk`` port reaches its pin 43.0 ps ahead of
-``clk`` at SS (run r32). The integration notes give the alignment that
+inputs, and the lighter ``ctl_clk`` port reaches its pin 40.4 ps ahead of
+``clk`` at SS (run r36; 43.0 ps on release 1.1's layout, run r32). The integration notes give the alignment that
 chip integration must keep. There are no synchronizers between them.
 The core tree is built first, and the control tree's root is padded so that
 the mean arrivals at the registers match within 20 ps at SS and at FF (review
@@ -315,7 +315,7 @@ added. The ratios use standard-cell power alone, since the SRAMs' Liberty
 views are typical only and give nearly constant power. SRAM power, and with
 it the total, is an estimate.
 
-.. list-table:: Power runs on the final layout (run r24)
+.. list-table:: Power runs on the final layout (run r36, release 1.2)
    :header-rows: 1
 
    * - run
@@ -325,26 +325,29 @@ it the total, is an estimate.
      - standard cells against full rate
      - limit
    * - ``test=full_rate``
-     - 47.134
-     - 23.143
+     - 46.109
+     - 22.117
      - 23.992
      - 100%
      -
    * - ``test=quarter_rate``
-     - 33.241
-     - 9.253
+     - 32.640
+     - 8.652
      - 23.988
-     - 40.0%
+     - 39.1%
      - at most 40%, met
    * - ``test=idle``
-     - 26.706
-     - 2.720
+     - 26.298
+     - 2.312
      - 23.986
-     - 11.8%
+     - 10.5%
      - at most 15%, met
 
+Release 1.1's layout gave 23.143, 9.253 (40.0%) and 2.720 mW (11.8%) of
+standard-cell power in the same runs (run r24).
+
 The head's own flops behind clock gates are 7,729 of 7,828 (98.7%) (limit at least 90%,
-run r24). The 99 ungated ones run on the free-running clocks in the weight
+run r36). The 99 ungated ones run on the free-running clocks in the weight
 store (36), the tile gather (18), the registers (15), the output and its
 FIFO (15), the sequencer (6), the queue (5), the AXI reader (3) and the tile
 buffers (1). With the 580 pass-through flops and the 4 synchronizer flops
@@ -357,7 +360,10 @@ was open in half of every frame. The four stage clock gates (see *RTL
 freeze*) open only in frames that hold a match at their stage, which gave
 39.1% at placement (run r11) and 40.0% on the final layout (runs r20, r23
 and r24): the clock tree, the hold buffers and the ECO's repair buffers add
-power that runs in every frame. The figure meets the limit with no margin.
+power that runs in every frame. Release 1.1 met the limit with no margin.
+Release 1.2's lighter clock trees (runs r29 and r30) took idle from 2.720 to
+2.312 mW and quarter rate to 39.1% (run r36). The aim of 37% is not reached
+(see *Power by part*).
 
 Power by part
 ~~~~~~~~~~~~~
@@ -458,6 +464,12 @@ share. With the work per match fixed, quarter rate reaches 37% of full rate
 only when 1.095 mW leaves every run, and a saving on the work per match
 raises the ratio. Of idle's 2.720 mW, the pass-through flops take 0.753 mW
 and the clock trunk and free-running branches 1.613 mW (run r28).
+
+On release 1.2's layout the same split gives the trunk 0.505 mW, the
+free-running branches 0.722 mW and the gated branches 2.889, 1.014 and
+0.091 mW at full rate, quarter rate and idle, with 1.389 mW of excess in
+all (run r36). The windows hold the same 115, 39 and 0 matches, so the
+ratio is still set by the work per match and by what runs in every cycle.
 
 Timing plan
 -----------

@@ -1,5 +1,5 @@
 r35: the setup trim with launching registers, on run r33's routed ECO
-====================================================================
+=====================================================================
 
 Run: the Vt trim of commit f498e70, then the final stage, the GDS stream and
 ``signoff run signoff/krh.toml --only timing,equiv -j 3``, in a copy of run

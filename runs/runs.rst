@@ -367,3 +367,13 @@ record gives the tool's own lines.
      - not run
      - 20 cells sped up; slack, clocks, equiv, rtl, gatesim pass
      - r35_launch_register_trim.rst
+   * - r36
+     - f498e70
+     - release 1.2's clean-checkout run: every stage to GDS, sign-off with --record and --release, own checks
+     - +3.39 (sign-off)
+     - 0
+     - +2.06 ps SS, +3.90 ps TT, +1.71 ps FF (sign-off)
+     - none
+     - 0 violations; SIGNOFF PASS
+     - 81,635 cells, 56.7% of the core
+     - r36_release_1_2.rst

@@ -7,68 +7,90 @@ through a 25-16-16-4 INT8 network, and returns a subpixel position, a
 log-variance and a rescaled score. It is one flat ASAP7 macro with a
 1.0667 GHz core clock, a 533 MHz control clock and eight SRAMs.
 
-<img src="doc/images/krh_final.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
+<img src="doc/images/krh_final_r36.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
 
-## Release 1.2, in progress: clock power and the timing views in a chip timer
+## Release 1.2: clock power and the timing views in a chip timer
 
-Release 1.2 is **not signed off**; release 1.1 below stays the signed-off
-release. Its first clean-checkout run (run r33, `make signoff
-NUM_THREADS=12` from a clean checkout of commit 49c6b4e beside the locked
-limits and bench) built every stage to GDS, and sign-off failed on one
-check: setup at SS misses by 6.22 ps on three endpoints of the correlator
-(`slack`, 35 of 36 items). Every other sign-off check that ran passed,
-`lock` and `mutants` among them. The figures of that layout are not the
-release's; the table below stays that of release 1.1.
+This is release 1.2 of `krh`. **It is signed off.** Its figures come from
+run r36: one uninterrupted `make signoff NUM_THREADS=12` from a clean
+checkout of commit f498e70, in a folder beside the specification's locked
+limits and bench so that sign-off's `lock` check is judged, with an empty
+HOME, a plain PATH and a plain `build/` folder, from 03:08 to 06:19 UTC
+(3 hours 11 minutes). The run built every stage from synthesis to GDS, the ECO
+stage, the Vt trim, the whole `signoff run signoff/krh.toml --record`,
+every own check with its broken-input run, the power runs with their
+breakdown, the hand-off views, their comparison with the block's port
+timing and their check in a chip timer. Its sign-off ended in
+`SIGNOFF PASS krh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with `signoff: every part ran to its end`. The release
+bars, `signoff run signoff/krh.toml --release` on the same layout, ended in
+`SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`lock` and `record` passing). The release commit carries the tag `v1.2`; it differs
+from commit f498e70 only in documents, run records, the layout picture,
+runs/signoff.csv (as run r36 wrote it) and the project rows of
+signoff/pending. No RTL changed since release 1.1, and
+the bench is held as locked.
 
-What has changed since 1.1, and why:
+What changed since 1.1, and why:
 - The clock trees are built from BUFx2 to BUFx8 in place of BUFx4 to
   BUFx12, and the gate balancing buffers sit behind the gates, where they
   switch only while a gate is open (runs r29 and r30). Why: the power
   breakdown of the release 1.1 layout (run r28, `make power-breakdown`)
   put 1.61 mW of idle power in the clock trunk and the free-running
   branches, at a clock-pin slew of 26.1 ps against 60 ps, and idle power
-  sets the quarter-rate ratio. At the tree stage quarter rate fell from
-  40.3% to 39.4% of full rate, idle from 2.799 to 2.387 mW and full rate
-  from 22.973 to 21.945 mW (runs r28 on commit 505ec77 and r30 on commit 33ac410).
+  sets the quarter-rate ratio.
 - The Liberty views are read in OpenSTA as the cell of a one-instance
   wrapper at SS and FF (`make views-sta`, a part of `make signoff`, seen to
   fail on two altered views). It found two errors of the arc writer in
-  release 1.1's views (run r32, commit a107974), now corrected: clock-to-output tables were
+  release 1.1's views (run r32), now corrected: clock-to-output tables were
   matched at 5 fF where every timer adds the output pin's own capacitance,
   so output hold from the min views was optimistic by up to 91.5 ps at SS,
   and the two arcs between the clocks counted one clock from the other's
   pin (43.0 ps at SS). **Release 1.1's Liberty views carry both errors and
   should not be used for hold or for the `ctl_clk` scan chain.** The views
-  of run r33's layout pass `views-sta` at every arc.
-- The Vt trim also speeds up regular-threshold cells on paths that the ECO
-  left short of setup (run r34, commit f84c82a). On run r33's ECO it repaired two of the
-  three endpoints; the last holds only low-threshold cells and misses on
-  42.5 ps of clock skew between two correlator branches.
-- No RTL changed, and the bench is held as locked.
+  of run r36 pass `views-sta` and `views-compare` at every arc.
+- The Vt trim after the ECO also speeds up paths that the ECO left short
+  of setup at SS: regular-threshold logic cells and the launching register
+  become their low-threshold twins of the same size and pin shapes, where
+  hold keeps 2 ps (runs r34 and r35). Why: release 1.2's first
+  clean-checkout run (run r33) missed setup at SS by 6.22 ps on three
+  correlator endpoints, the last of them on 42.5 ps of clock skew between
+  two gated branches. In run r36 the trim swapped 20 cells, and setup at SS
+  went from -6.22 to +3.4 ps with hold unchanged (+2.1 ps at SS, +1.7 ps at
+  FF).
 
-| standard-cell power, final layout | release 1.1 (run r27, commit 0faa65b) | run r33, commit 49c6b4e (not signed off) |
+| standard-cell power, final layout | release 1.1 (run r27, commit 0faa65b) | release 1.2 (run r36, commit f498e70) |
 |---|---|---|
-| full rate | 23.143 mW | 22.116 mW |
+| full rate | 23.143 mW | 22.117 mW |
 | quarter rate | 9.253 mW, 40.0% | 8.652 mW, 39.1% |
 | idle | 2.720 mW, 11.8% | 2.312 mW, 10.5% |
 | own flops gated | 98.7% | 98.7% |
 
-The quarter-rate aim of 37% is missed after three attempts (runs r29 to
-r31, commits 55724ec and 33ac410 and a branch not taken). The quarter-rate window holds 39 matches and the full-rate window 115,
-since the full-rate case loads tiles while it runs, so quarter rate does
-0.339 of the full-rate work and its power follows the matches (run r28).
-With the work per match fixed, 37% needs 1.095 mW off every run, and a
-saving on the work per match raises the ratio. A tree without the
-builder's latency balancing reached 38.4% at the tree stage but missed
-input setup into the free-running registers by 83 ps (run r31).
+Full-rate and idle power are below release 1.1's, and 98.7% of the head's
+own flops are gated. The quarter-rate aim of 37% is missed after three
+attempts on the clock tree (runs r29 to r31, commits 55724ec and 33ac410
+and a branch not taken), and the row `quarter_rate_aim` stays open. The
+quarter-rate window holds 39 matches and the full-rate window 115, since
+the full-rate case loads tiles while it runs, so quarter rate does 0.339 of
+the full-rate work and its power follows the matches (runs r28 and r36).
+With the work per match fixed, 37% needs about 1.1 mW off every run (run
+r28), and a saving on the work per match raises the ratio. A tree without the builder's
+latency balancing reached 38.4% at the tree stage but missed input setup
+into the free-running registers by 83 ps (run r31).
 
-The layout of run r33 is in doc/images/krh_final_r33.png (flow/picture.py
-on its final database); the picture at the top is release 1.1's.
+Open after release 1.2 (each a project row of signoff/pending; details
+under *What is closed and what is open*): the quarter-rate aim, the
+full-rate window of the power runs, the views' port wire and the alignment
+of the two clocks at the pins, and, untouched by this release, the cell
+count, the two power-only mutants, the ECO's full reroute, the reset ports'
+arcs, the views' single-value arcs and the chip-level work not run here.
 
-Open for release 1.2: the last setup path of run r33, and then one
-clean-checkout run with `--record` and the release bars.
+The picture at the top is the final layout of run r36 (flow/picture.py on
+its final database).
+
 
 ## Release 1.1: timing models from the block's own timing
+
+Release 1.2 above supersedes this release. Its Liberty views carry the two
+errors that release 1.2 corrects.
 
 This is release 1.1 of `krh`. **It is signed off**. Its figures come from
 run r27: one uninterrupted `make signoff NUM_THREADS=8` from a clean
@@ -169,33 +191,32 @@ and r23).
 
 ## Targets and measured results
 
-Figures from run r27 (commit 0faa65b, release 1.1's clean-checkout run)
-unless a row names another run. Every figure of run r27 equals that of
-run r24 (release 1.0, commit b69ae73), which built the same layout.
+Figures from run r36 (commit f498e70, release 1.2's clean-checkout run)
+unless a row names another run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 937.5 ps at SS with OCV, setup | WNS +2.7 ps, correlator window to product register; +163.4 ps at TT, +226.2 ps at FF | r27, 0faa65b |
-| hold at SS, TT and FF, both modes | +3.3 ps at SS, +5.1 ps at TT, +1.8 ps at FF (queue SRAM enable) | r27, 0faa65b |
-| control and core trees within 20 ps at SS and FF | control tree 11.2 ps after the core tree at SS, 8.7 ps before it at FF (mean arrivals, sign-off extraction) | r27, 0faa65b |
-| clock-pin slew at TT at most 60 ps | 26.1 ps; 0 of 8,412 pins over 60 ps, none over 50 ps | r27, 0faa65b |
-| data slew at most 320 ps | worst 305.1 ps at SS (`scan_out_buffer_4/A`), 0 pins over | r27, 0faa65b |
-| one match every 28 cycles with tiles resident | 28 cycles per match | r27, 0faa65b (bench) |
-| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r27, 0faa65b |
-| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,872 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r27, 0faa65b |
-| line and branch coverage at least 90% | 99.9% and 99.9% | r27, 0faa65b |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r27, 0faa65b |
-| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r27, 0faa65b |
-| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r27, 0faa65b |
-| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 57.2% of the core after routing | r27, 0faa65b |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | r27, 0faa65b |
-| idle power at most 15% of full rate | 11.8%, met (2.720 of 23.143 mW of standard-cell power) | r27, 0faa65b |
-| quarter rate at most 40% of full rate | 40.0%, met with no margin (9.253 of 23.143 mW) | r27, 0faa65b |
-| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r27, 0faa65b |
-| static IR drop within 2% per rail | VDD 0.98%, VSS 0.90% | r27, 0faa65b |
-| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r27, 0faa65b |
-| timing models no more optimistic than the block (release 1.1) | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`); read in a chip timer, output hold from the min views was optimistic by up to 91.5 ps at SS and the `ctl_clk` chain by 43.0 ps (missed, corrected since, see release 1.2) | r27, 0faa65b; r32 |
-| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 28 passed, `lock` judged and passing, 6 not applicable | r27, 0faa65b |
+| core clock 937.5 ps at SS with OCV, setup | WNS +3.4 ps, correlator product to partial-sum register; +165.1 ps at TT, +224.9 ps at FF | r36, f498e70 |
+| hold at SS, TT and FF, both modes | +2.1 ps at SS (`scan_in[15]` in shift), +3.9 ps at TT, +1.7 ps at FF (`m_axi_rdata[99]` into the read data register) | r36, f498e70 |
+| control and core trees within 20 ps at SS and FF | control tree 7.6 ps after the core tree at SS, 3.6 ps before it at FF (mean arrivals, sign-off extraction) | r36, f498e70 |
+| clock-pin slew at TT at most 60 ps | 35.9 ps; 0 of 8,412 pins over 60 ps | r36, f498e70 |
+| data slew at most 320 ps | worst 310.7 ps at SS (`u_noc.noc_out[77]_reg/D`), 0 pins over | r36, f498e70 |
+| one match every 28 cycles with tiles resident | 28 cycles per match | r36, f498e70 (bench) |
+| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r36, f498e70 |
+| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,868 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r36, f498e70 |
+| line and branch coverage at least 90% | 99.9% and 99.9% | r36, f498e70 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r36, f498e70 |
+| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r36, f498e70 |
+| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r36, f498e70 |
+| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 56.7% of the core after routing | r36, f498e70 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | r36, f498e70 |
+| idle power at most 15% of full rate | 10.5%, met (2.312 of 22.117 mW of standard-cell power) | r36, f498e70 |
+| quarter rate at most 40% of full rate | 39.1%, met (8.652 of 22.117 mW); the aim of 37% is missed (see Open) | r36, f498e70 |
+| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r36, f498e70 |
+| static IR drop within 2% per rail | VDD 0.98%, VSS 0.89% | r36, f498e70 |
+| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r36, f498e70 |
+| timing models no more optimistic than the block | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`), and read in OpenSTA as a one-instance wrapper at SS and FF they pass `views-sta` at every port once the measured clock-pin and driving-cell parts are taken out | r36, f498e70 |
+| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 28 passed with `--record`, `lock` judged and passing, 6 not applicable; with `--release`, SIGNOFF PASS: 29 passed, `record` passing | r36, f498e70 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
@@ -209,7 +230,7 @@ Closed:
 - The bit-exact model (model/) writes the bench's cases (tests/cases/). The
   RTL is complete at full size with `LANES` = 32. The self-checking bench
   passes all twelve runs on the RTL and, from four start states, on the
-  synthesized and final netlists (run r27).
+  synthesized and final netlists (run r36).
 - The flow runs from synthesis to GDS under make: floorplan, power grid,
   scan stitched by location, placement, clock trees with balanced gated
   branches, global and detailed routing, the ECO stage on extracted wires,
@@ -218,12 +239,23 @@ Closed:
   session of its own), each read back in a fresh session. Since release
   1.1 the Liberty views' port arcs come from the block's own port timing,
   with a min view per corner, and `views-compare` checks every compared
-  arc of the four views in `make signoff` (run r27).
+  arc of the four views in `make signoff` (run r27). Since release 1.2
+  `views-sta` reads the four views in OpenSTA as a one-instance wrapper at
+  SS and FF and compares every port's slack with the block's own, and the
+  arc writer's two errors that it found are corrected (runs r32 and r36).
 - The routed wire length is reported in um in the ECO report and the final
   stage's log (run r27).
-- Release 1.1's clean-checkout run, beside the locked limits so that
-  `lock` is judged: `make signoff` with `--record`, then `--release`
-  (run r27, commit 0faa65b).
+- Release 1.2's power work: `make power-breakdown` splits standard-cell
+  power by part (run r28), and lighter clock trees with the gate balancing
+  behind the gates took full-rate power from 23.143 to 22.117 mW, idle from
+  2.720 to 2.312 mW and quarter rate from 40.0% to 39.1% (runs r29, r30 and
+  r36).
+- The Vt trim's setup pass: paths that the ECO leaves short of setup at SS
+  get low-threshold logic cells and launching registers where hold keeps
+  2 ps (runs r34 and r35).
+- Release 1.2's clean-checkout run, beside the locked limits and bench so
+  that `lock` is judged: `make signoff` with `--record`, then `--release`
+  (run r36, commit f498e70), as for release 1.1 (run r27, commit 0faa65b).
 - Every miss of run r09 is closed at its cause: setup at SS (registered
   tile write data, run r12; ECO sizing, run r22), hold at every corner (ECO
   on extracted wires, Vt trim), clock-pin slew (26.1 ps at TT, none over
@@ -231,42 +263,39 @@ Closed:
   pairing (arrays mapped before synthesis, run r18), quarter-rate power
   (stage clock gates, run r11), the VSS drop (grid halo, run r17), the
   control and core trees on extracted wires (ECO, runs r20 to r22), and the
-  recorded run (runs/signoff.csv, written by run r23 and rewritten unchanged
-  by runs r24 and r27).
+  recorded run (runs/signoff.csv, written by run r23, rewritten unchanged
+  by runs r24 and r27, and rewritten by run r36 for release 1.2's layout).
 - `make ci` runs the function checks beside the layout lane, in 18.1
   minutes at 3 threads (run r15).
 
 Open:
-- Quarter-rate power meets its limit with no margin: 40.0% of full rate
-  against at most 40% (run r27, commit 0faa65b). The aim of 37% is missed
-  after three attempts on the clock tree (runs r29 to r31, best 39.4% at
-  the tree stage in run r30, commit 33ac410, and 39.1% on run r33's final
-  layout, commit 49c6b4e). The full-rate run's window holds 115 matches in
-  152 frames and the quarter-rate window 39, so quarter rate does 0.339 of
-  the full-rate work, and 37% needs 1.095 mW off every run (run r28, on
-  release 1.1's layout).
-- Release 1.2 is not signed off: run r33 (commit 49c6b4e) misses setup at
-  SS by 6.22 ps on one correlator path after the setup trim (run r34), and
-  its clean-checkout run with the release bars is still to come.
+- Quarter-rate power is 39.1% of full rate, below the limit of 40% but
+  above the aim of 37% (run r36, commit f498e70), after three attempts on
+  the clock tree (runs r29 to r31). The full-rate run's window holds 115
+  matches in 152 frames and the quarter-rate window 39, so quarter rate does
+  0.339 of the full-rate work, and 37% needs about 1.1 mW off every run
+  (runs r28 and r36). The bench and the power measurement are held as
+  locked, so the full-rate window stays as it is (row `full_rate_window`).
 - The timing views lack the port wire's delay on inputs (AXI4-Lite input
-  setup up to 13.9 ps optimistic in a chip timer), and block sign-off
-  places `clk` 43.0 ps after `ctl_clk` at the pins at SS, which chip
-  integration must keep (run r32, commit a107974; integration notes,
-  *Alignment of the two clocks*).
+  setup up to 12.9 ps optimistic in a chip timer, where the block has
+  262.7 ps of slack), and block sign-off places `clk` 40.4 ps after
+  `ctl_clk` at the pins at SS, which chip integration must keep (run r36;
+  integration notes, *Alignment of the two clocks*).
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
-  65,967 without buffers and ties (run r27). No allowed `LANES` value comes
+  65,967 without buffers and ties (run r36). No allowed `LANES` value comes
   near 50,000 cells (run r01).
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
-  logic, run r27). Ten survivors change nothing that a bench at the ports
+  logic, run r36). Ten survivors change nothing that a bench at the ports
   can see, among them the two that change only power (the image-A tile read
   in every cycle, the gather's load gate held open): the bench may not
   reach inside the design, and the mutant netlist has no SRAM enable or
   gated clock left to count (run r15). No bench check was added for them.
-- The ECO stage routes every signal net again from its guides (55.5
-  minutes of detailed routing at 8 threads in run r24, 64.3 minutes in run
-  r22 and 69.4 minutes in run r27 on other machines), since a route that kept the untouched nets' wires
-  did not converge (run r21). The reroute moved hold by up to 6 ps, which
-  the Vt trim repaired only because the path held a low-threshold cell.
+- The ECO stage routes every signal net again from its guides (45.7
+  minutes of detailed routing at 12 threads in run r36, 55.5 minutes at 8
+  threads in run r24), since a route that kept the untouched nets' wires
+  did not converge (run r21). The reroute moved hold by up to 6 ps (run
+  r22) and setup at SS by 5.4 ps (run r33), and the Vt trim repairs such
+  misses only where the path holds a cell or register that it can swap.
 - The four setup arcs of `rst_n` and `ctl_rst_n` in each view stay as
   OpenSTA's model writer gives them and are not compared, since the
   constraints bound these asynchronous ports by `set_max_delay`, which no
@@ -313,7 +342,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 | `make views-sta` | the four Liberty views read in OpenSTA as a one-instance wrapper at SS and FF, every port arc's slack against the block's own (a part of `make signoff`) |
 | `make power-breakdown` | standard-cell power of the three power runs by part: clock trunk, free-running and gated branches, flops by clock, repair buffers, logic by unit, leakage, and the matches each window holds (a part of `make signoff`) |
 | `make model-trace RUN=r25` | the old model writer's input arcs against the block's port timing, split into parts (not a sign-off part) |
-| `make views-tables RUN=r27 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port timing |
+| `make views-tables RUN=r36 UPDATE=doc/integration.rst` | regenerates the integration notes' pin, clock and port tables from the views and port timing |
 | `make scan-flush`, `reset-sim`, `own-checks`, `power` | one own check on the final layout |
 | `python3 model/make_cases.py` | regenerates tests/cases/ |
 
@@ -326,7 +355,7 @@ from a fresh clone with an empty HOME (run r24).
 
 These stand beside `signoff` and are the project's own. Each was seen to fail
 on a broken input (targets ending in `-broken`, runs r06 and r09, and again
-on the release layout in runs r23, r24 and r27).
+on the release layout in runs r23, r24, r27 and r36).
 
 | check | what it judges |
 |---|---|
@@ -334,5 +363,5 @@ on the release layout in runs r23, r24 and r27).
 | `reset-sim` | four-state Icarus run of the final netlist: no control output is unknown after both minimum-length resets |
 | `own-checks` | utilization, macro keep-outs, SLVT share (at most 32%), share of the head's own flops behind clock gates (at least 90%) |
 | `power` | idle and quarter-rate standard-cell power against full rate (at most 15% and 40%) |
-| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (runs r25 and r27; seen to fail on two altered views in both) |
-| `views-sta` | every port arc of the Liberty views in a chip timer against the block's own port slack; fails where the wrapper is more than 0.01 ps optimistic once the measured parts of the clock pins and the data driving cell are taken out (run r32; seen to fail on two altered views) |
+| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (runs r25, r27 and r36; seen to fail on two altered views in each) |
+| `views-sta` | every port arc of the Liberty views in a chip timer against the block's own port slack; fails where the wrapper is more than 0.01 ps optimistic once the measured parts of the clock pins and the data driving cell are taken out (runs r32 and r36; seen to fail on two altered views) |
