@@ -94,6 +94,13 @@ in the same folder, on the same layout, from 06:11::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same bars at the documents commit 673b41a, in the same folder and on
+the same layout (``--out build/signoff/release_docs``), gave the same
+verdict: ``SIGNOFF PASS krh: 29 passed``.
+
+A fresh clone of 673b41a passed ``.ci/run`` with an empty HOME
+(``ci: every part passed``, 13.8 minutes).
+
 Own checks and power
 --------------------
 

@@ -23,7 +23,8 @@ breakdown, the hand-off views, their comparison with the block's port
 timing and their check in a chip timer. Its sign-off ended in
 `SIGNOFF PASS krh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with `signoff: every part ran to its end`. The release
 bars, `signoff run signoff/krh.toml --release` on the same layout, ended in
-`SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`lock` and `record` passing). The release commit carries the tag `v1.2`; it differs
+`SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`lock` and `record` passing), and again at the documents commit
+673b41a with the same verdict. The release commit carries the tag `v1.2`; it differs
 from commit f498e70 only in documents, run records, the layout picture,
 runs/signoff.csv (as run r36 wrote it) and the project rows of
 signoff/pending. No RTL changed since release 1.1, and
