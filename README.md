@@ -33,26 +33,29 @@ the bench is held as locked.
 What changed since 1.1, and why:
 - The clock trees are built from BUFx2 to BUFx8 in place of BUFx4 to
   BUFx12, and the gate balancing buffers sit behind the gates, where they
-  switch only while a gate is open (runs r29 and r30). Why: the power
-  breakdown of the release 1.1 layout (run r28, `make power-breakdown`)
+  switch only while a gate is open (runs r29 and r30, commits 55724ec and
+  33ac410). Why: the power
+  breakdown of the release 1.1 layout (run r28, commit 505ec77,
+  `make power-breakdown`)
   put 1.61 mW of idle power in the clock trunk and the free-running
   branches, at a clock-pin slew of 26.1 ps against 60 ps, and idle power
   sets the quarter-rate ratio.
 - The Liberty views are read in OpenSTA as the cell of a one-instance
   wrapper at SS and FF (`make views-sta`, a part of `make signoff`, seen to
   fail on two altered views). It found two errors of the arc writer in
-  release 1.1's views (run r32), now corrected: clock-to-output tables were
+  release 1.1's views (run r32, commit a107974), now corrected: clock-to-output tables were
   matched at 5 fF where every timer adds the output pin's own capacitance,
   so output hold from the min views was optimistic by up to 91.5 ps at SS,
   and the two arcs between the clocks counted one clock from the other's
   pin (43.0 ps at SS). **Release 1.1's Liberty views carry both errors and
   should not be used for hold or for the `ctl_clk` scan chain.** The views
-  of run r36 pass `views-sta` and `views-compare` at every arc.
+  of run r36 (commit f498e70) pass `views-sta` and `views-compare` at every
+  arc.
 - The Vt trim after the ECO also speeds up paths that the ECO left short
   of setup at SS: regular-threshold logic cells and the launching register
   become their low-threshold twins of the same size and pin shapes, where
-  hold keeps 2 ps (runs r34 and r35). Why: release 1.2's first
-  clean-checkout run (run r33) missed setup at SS by 6.22 ps on three
+  hold keeps 2 ps (runs r34 and r35, commits f84c82a and f498e70). Why:
+  release 1.2's first clean-checkout run (run r33, commit 49c6b4e) missed setup at SS by 6.22 ps on three
   correlator endpoints, the last of them on 42.5 ps of clock skew between
   two gated branches. In run r36 the trim swapped 20 cells, and setup at SS
   went from -6.22 to +3.4 ps with hold unchanged (+2.1 ps at SS, +1.7 ps at
@@ -71,11 +74,12 @@ attempts on the clock tree (runs r29 to r31, commits 55724ec and 33ac410
 and a branch not taken), and the row `quarter_rate_aim` stays open. The
 quarter-rate window holds 39 matches and the full-rate window 115, since
 the full-rate case loads tiles while it runs, so quarter rate does 0.339 of
-the full-rate work and its power follows the matches (runs r28 and r36).
+the full-rate work and its power follows the matches (runs r28 and r36,
+commits 505ec77 and f498e70).
 With the work per match fixed, 37% needs about 1.1 mW off every run (run
-r28), and a saving on the work per match raises the ratio. A tree without the builder's
+r28, commit 505ec77), and a saving on the work per match raises the ratio. A tree without the builder's
 latency balancing reached 38.4% at the tree stage but missed input setup
-into the free-running registers by 83 ps (run r31).
+into the free-running registers by 83 ps (run r31, a branch not taken).
 
 Open after release 1.2 (each a project row of signoff/pending; details
 under *What is closed and what is open*): the quarter-rate aim, the
@@ -84,7 +88,8 @@ of the two clocks at the pins, and, untouched by this release, the cell
 count, the two power-only mutants, the ECO's full reroute, the reset ports'
 arcs, the views' single-value arcs and the chip-level work not run here.
 
-The picture at the top is the final layout of run r36 (flow/picture.py on
+The picture at the top is the final layout of run r36, commit f498e70
+(flow/picture.py on
 its final database).
 
 
@@ -223,6 +228,9 @@ Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## What is closed and what is open
 
+The commit of every run named below is in the run table in runs/ (for
+release 1.2's run r36, commit f498e70).
+
 Closed:
 - The specification, the interface note, the frame schedule, the
   integration notes and the review table are in doc/, with every
@@ -272,15 +280,18 @@ Closed:
 Open:
 - Quarter-rate power is 39.1% of full rate, below the limit of 40% but
   above the aim of 37% (run r36, commit f498e70), after three attempts on
-  the clock tree (runs r29 to r31). The full-rate run's window holds 115
+  the clock tree (runs r29 to r31, commits 55724ec, 33ac410 and a branch
+  not taken). The full-rate run's window holds 115
   matches in 152 frames and the quarter-rate window 39, so quarter rate does
   0.339 of the full-rate work, and 37% needs about 1.1 mW off every run
-  (runs r28 and r36). The bench and the power measurement are held as
+  (runs r28 and r36, commits 505ec77 and f498e70). The bench and the power
+  measurement are held as
   locked, so the full-rate window stays as it is (row `full_rate_window`).
 - The timing views lack the port wire's delay on inputs (AXI4-Lite input
   setup up to 12.9 ps optimistic in a chip timer, where the block has
   262.7 ps of slack), and block sign-off places `clk` 40.4 ps after
-  `ctl_clk` at the pins at SS, which chip integration must keep (run r36;
+  `ctl_clk` at the pins at SS, which chip integration must keep (run r36,
+  commit f498e70;
   integration notes, *Alignment of the two clocks*).
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
   65,967 without buffers and ties (run r36). No allowed `LANES` value comes
