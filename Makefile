@@ -18,7 +18,7 @@ RTL_FILES := $(filter rtl/%,$(shell $(PYTHON_EXE) -c 'import json, sys; print(" 
 export DESIGN_TOP FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_NAMES
 export SLOW_LIBS FAST_LIBS DFF_LIB DONT_USE_CELLS NUM_THREADS SDC_FILE
 export LANES SCAN_CHAINS CLOCK_PERIOD_PS ABC_DELAY_PS ABC_SCRIPT TIEHI_CELL TIELO_CELL ABC_DRIVER_CELL ABC_LOAD_FF
-export CORE_SIZE CORE_UTILIZATION CORE_ASPECT PLACE_SITE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CORE_SIZE PLACE_SITE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PRIMARY_TAG MIN_CLOCK_LAYER GRT_ADJUSTMENT
 export BUILD_DIR = $(BUILD)
 export LOG_DIR = $(LOGS)
@@ -26,7 +26,7 @@ export REPORTS_DIR = $(REPORTS)
 export OBJECTS_DIR = $(OBJECTS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan global-place stitch place cts grt route picture picture-units picture-final signoff signoff-run ci ci-function ci-flow ci-early ci-floorplan checks sdc-checks clean FORCE
+.PHONY: all synth floorplan pdn scan global-place stitch place cts grt route picture picture-units picture-final signoff signoff-run ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-broken checks sdc-checks clean FORCE
 
 all: signoff
 
@@ -64,7 +64,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 
 # FLOORPLAN
 $(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ --set "CORE_UTILIZATION=$(CORE_UTILIZATION)" --set "CORE_ASPECT=$(CORE_ASPECT)" --set "CORE_SIZE=$(CORE_SIZE)" \
+	@$(STAMP) $@ --set "CORE_SIZE=$(CORE_SIZE)" \
 	  $(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan.py
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
@@ -214,7 +214,7 @@ ci-function-lane:
 	@$(MAKE) --no-print-directory ci-function NUM_THREADS=$(CI_FUNCTION_THREADS)
 
 ci-layout-lane:
-	@$(MAKE) --no-print-directory ci-flow ci-early ci-floorplan NUM_THREADS=$(CI_FLOW_THREADS)
+	@$(MAKE) --no-print-directory ci-flow ci-early ci-floorplan ci-floorplan-broken NUM_THREADS=$(CI_FLOW_THREADS)
 
 ci-function:
 	signoff run signoff/krh.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/function
@@ -225,6 +225,19 @@ ci-early: $(BUILD)/4_stitched.odb
 ci-floorplan: $(BUILD)/4_stitched.odb
 	$(RUN_PYTHON) flow/check_floorplan.py $(BUILD)/4_stitched.odb $(BUILD)/3_scan.odb > $(LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; cat $(LOGS)/check_floorplan.log; exit $$status
+
+# The same check on an outline 0.432 um narrower, made in memory: it must
+# fail, and at the die and the core.
+ci-floorplan-broken: $(BUILD)/4_stitched.odb
+	@if FLOORPLAN_FAULT=outline $(RUN_PYTHON) flow/check_floorplan.py $(BUILD)/4_stitched.odb $(BUILD)/3_scan.odb \
+	    > $(LOGS)/check_floorplan_broken.log 2>&1; then \
+	  echo "ci-floorplan-broken: the narrower outline passed"; exit 1; fi
+	@grep -q "^FAIL die 247.104 x 155.520 um" $(LOGS)/check_floorplan_broken.log \
+	  && grep -q "^FAIL core (2.160, 2.160) to (244.944, 153.360) um" $(LOGS)/check_floorplan_broken.log \
+	  || { echo "ci-floorplan-broken: the narrower outline failed, but not at the die and the core"; \
+	       cat $(LOGS)/check_floorplan_broken.log; exit 1; }
+	@grep -E "^(FAIL die|FAIL core|check_floorplan:)" $(LOGS)/check_floorplan_broken.log
+	@echo "ci-floorplan-broken: the narrower outline failed at the die and the core"
 
 clean:
 	rm -rf $(BUILD)

@@ -10,10 +10,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_stitch import clock_domain, is_buffer
 
 # TARGETS
+# The outline fixed at RTL freeze (specification, Floorplan, Outline), in um:
+# the die from the origin, and the core 2.16 um inside it on every side.
+die_target = (247.536, 155.520)
+core_target = (2.16, 2.16, 245.376, 153.36)
 utilization_target = 54.0
 utilization_tolerance = 3.0
-aspect_target = 1.6
-aspect_tolerance = 0.08
 min_halo = 1.0
 channel_range = (10.0, 14.0)
 north_band_range = (14.0, 20.0)
@@ -72,15 +74,24 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+# FAULT
+# FLOORPLAN_FAULT=outline narrows die and core in memory by 0.432 um, one
+# step of the width's grid: the die of 247.104 um that a netlist 36 um2
+# smaller would get if the outline followed the netlist. The outline checks
+# must fail.
+fault = os.environ.get("FLOORPLAN_FAULT", "")
+if fault not in ("", "outline"):
+    print(f"FAIL unknown FLOORPLAN_FAULT {fault}")
+    sys.exit(1)
+if fault == "outline":
+    step = int(round(0.432 * dbu))
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() - step, die.yMax()))
+    block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax() - step, core.yMax()))
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    print(f"     fault: die and core narrowed by {step / dbu:g} um in memory")
+
 # SETTINGS
-utilization_setting = setting("CORE_UTILIZATION")
-if utilization_setting is not None:
-    check(abs(float(utilization_setting) - utilization_target) < 1e-6,
-          f"CORE_UTILIZATION is {utilization_setting}, target {utilization_target:g}")
-aspect_setting = setting("CORE_ASPECT")
-if aspect_setting is not None:
-    check(abs(1.0 / float(aspect_setting) - aspect_target) < 1e-3,
-          f"CORE_ASPECT is {aspect_setting} (height over width), target 1/{aspect_target:g}")
 layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
 for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
     value = setting(name)
@@ -89,10 +100,19 @@ for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
               f"{name} is {value}, signals stay on M1 to {top_signal_layer}")
 
 # OUTLINE AND UTILIZATION
-core_width, core_height = um(core.dx()), um(core.dy())
-check(abs(core_width / core_height - aspect_target) <= aspect_tolerance,
-      f"core {core_width:.2f} x {core_height:.2f} um, aspect {core_width / core_height:.3f}, "
-      f"target {aspect_target:g} with long sides north and south")
+# Exact in database units.
+def dbu_of(value):
+    return int(round(value * dbu))
+
+
+die_box = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
+check(die_box == (0, 0, dbu_of(die_target[0]), dbu_of(die_target[1])),
+      f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um from ({um(die.xMin()):g}, {um(die.yMin()):g}), "
+      f"fixed at {die_target[0]:.3f} x {die_target[1]:.3f} um from the origin")
+check(core_box == tuple(dbu_of(value) for value in core_target),
+      f"core ({um(core.xMin()):.3f}, {um(core.yMin()):.3f}) to ({um(core.xMax()):.3f}, {um(core.yMax()):.3f}) um, "
+      f"fixed at ({core_target[0]:.3f}, {core_target[1]:.3f}) to ({core_target[2]:.3f}, {core_target[3]:.3f})")
 
 
 def utilization_of(design_block):

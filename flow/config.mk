@@ -53,8 +53,9 @@ ABC_DRIVER_CELL := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
 ABC_LOAD_FF := 3.9
 
 # FLOORPLAN
-CORE_UTILIZATION ?= 54
-CORE_ASPECT ?= 0.625
+# The core fixed at RTL freeze, width and height in um (specification,
+# Floorplan, Outline). The die adds 2.16 um on every side.
+CORE_SIZE := 243.216 151.200
 PLACE_SITE := asap7sc7p5t
 
 # PLACEMENT

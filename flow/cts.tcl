@@ -567,8 +567,8 @@ for {set round 0} {$round < 3} {incr round} {
 # CONTROL ROOT PADDING
 # Paths between the domains see the difference of the two trees' mean
 # arrivals. Buffers go between the control port and its tree until the
-# control tree arrives within 10 ps of the core tree at SS, then FF is
-# checked against 20 ps.
+# control tree arrives within 10 ps of the core tree at SS. The gap at FF is
+# only printed here; the ECO stage sizes the port's pad for both corners.
 
 proc arrival_gap {corner} {
   expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival ctl_clk $corner]}

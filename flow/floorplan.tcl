@@ -13,7 +13,7 @@ link_design $::env(DESIGN_TOP)
 
 # CELL AND MACRO AREA
 # Flops are counted at the size of the scan flop that replaces them after
-# the floorplan, so the starting utilization holds for the scan netlist.
+# the floorplan, so the utilization printed holds for the scan netlist.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,18 +34,20 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# CORE_ASPECT is height over width (0.625 puts the long sides north and
-# south). Width snaps to 0.432 um (sites and M5 tracks), height to 2.16 um
-# (rows and M4 tracks), so macros and pins placed on that grid stay on track.
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
+# The core is fixed at RTL freeze (specification, Floorplan, Outline) and
+# CORE_SIZE gives its width and height in um. The width lies on the 0.432 um
+# grid (sites and M5 tracks) and the height on the 2.16 um grid (rows and M4
+# tracks), so macros and pins placed on that grid stay on track. A margin of
+# 2.16 um on every side gives the die.
 set margin 2.16
-if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
-  lassign $::env(CORE_SIZE) core_width core_height
-} else {
-  set core_target [expr {($cell_area + $macro_area) * 100.0 / $utilization}]
-  set core_height [expr {2.16 * round(sqrt($core_target * $aspect) / 2.16)}]
-  set core_width [expr {0.432 * round($core_target / $core_height / 0.432)}]
+if {![info exists ::env(CORE_SIZE)] || [llength $::env(CORE_SIZE)] != 2} {
+  error "floorplan: CORE_SIZE must give the core's width and height in um"
+}
+lassign $::env(CORE_SIZE) core_width core_height
+foreach {value grid} [list $core_width 0.432 $core_height 2.16] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+    error "floorplan: CORE_SIZE $value um is off the $grid um grid"
+  }
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
