@@ -65,8 +65,9 @@ on the synthesized and the final netlists.
    * - R6
      - Closed clock gates keep a synchronous reset away from their flops.
      - serious
-     - Every gate-enable flop resets to open. The minimum reset length covers
-       synchronizer, enable flop and one gated edge.
+     - Every gate-enable flop resets to open. The minimum reset lengths
+       cover the deepest chain of enable flops (specification, *Clocks,
+       resets and modes*).
      - ``test=core_reset``, ``test=idle`` followed by a reset,
        ``test=both_resets``
      - passes (run r36), and the four-state reset simulation of the final
@@ -189,7 +190,9 @@ on the synthesized and the final netlists.
      - A match that arrives as the head-level gate closes is accepted and
        lost.
      - serious
-     - The input register and the queue write are on the free-running clock.
+     - The input register is behind a clock gate that is open in every cycle
+       in which ``match_in_ready`` is high, since its enable is registered
+       together with ready; the queue write follows in the next cycle.
      - ``test=idle`` (a match offered at each of 40 cycles after the
        previous result leaves, across the gate's closing)
      - passes (run r36)

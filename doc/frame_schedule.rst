@@ -185,7 +185,8 @@ Stopping
 --------
 
 The core runs frames only in its running state. It enters the stopped
-state when ``enable`` is low or the queue is empty, every match taken has
+state when ``enable`` is low or ``head_valid`` is low (no match in the
+queue's head register), every match taken has
 reached the output FIFO, the front end is quiet and the weight store is idle.
 It leaves when ``enable`` and ``head_valid`` are high and no weight command
 is starting or running. It then requests the bias copy, waits for

@@ -356,20 +356,24 @@ in the same cycle (``s_axil_awready`` and ``s_axil_wready`` rise together once
 both valids are high). When a write and a read are offered in the same cycle,
 the write is served first, and the read then returns the value after the
 write. Byte strobes apply to every writable field. Reads of write-only bits
-return zero. An address outside the map reads zero and ignores writes, with
-OKAY.
+return zero. Writes to read-only registers are ignored, with OKAY. An
+address outside the map reads zero and ignores writes, with OKAY.
 
 Responses and their latency:
 
 - A register access is answered one or two control cycles after it is taken.
-- A weight window access or a ``COMMIT`` write is passed to the core as a
-  strobe. The core accepts or refuses it when the strobe arrives and returns
-  the outcome, which the slave answers with. The slave samples the outcome
-  two control cycles after the strobe ends, so the response comes about
-  five control cycles after the access is taken.
-- An access that needs the core (weight window, ``COMMIT``) while the core
-  domain is in reset, or that a core reset cuts off, is answered with SLVERR
-  and has no effect.
+- A weight window access, a ``COMMIT`` write and a write of ``ERR_INFO``
+  with bit 8 and byte strobe 1 set are passed to the core as a strobe. The
+  core accepts or refuses it when the strobe arrives and returns the
+  outcome, which the slave answers with. The slave samples the outcome two
+  control cycles after the strobe ends, so such an access is answered four
+  control cycles after it is taken: its response can be taken at the fourth
+  control edge after the handshake.
+- An access that needs the core (weight window, ``COMMIT``, a write of
+  ``ERR_INFO`` with bit 8 and byte strobe 1 set) while the core domain is in
+  reset is answered with SLVERR one control cycle after it is taken, and one
+  that a core reset cuts off is answered with SLVERR. Neither has an
+  effect.
 
 Register map
 ------------
@@ -424,7 +428,8 @@ Register map
      - ``TILE_COUNT``
      - ro
      - 0
-     - tile loads started, wrapping
+     - tile loads started, including a tile that lies wholly outside the
+       map, wrapping
    * - 0x040 + 0x20 s
      - ``BASE_A_LO`` of set s
      - rw
@@ -469,13 +474,22 @@ INT8.
 ``STATUS`` fields are read directly from the core domain:
 
 - ``STOPPED`` is 1 when no new match can enter the correlator (``ENABLE`` is 0
-  or the queue is empty), every match in flight has reached the output FIFO,
-  no burst is outstanding and no weight access or bias copy is in progress.
+  or no match is in the queue's head register; a match that enters an empty
+  queue reaches it five cycles after its transfer and ``STOPPED`` falls one
+  cycle later, so ``STOPPED`` can read 1 with ``QUEUE_COUNT`` 1 until then),
+  every match in flight has reached the output FIFO, no burst is
+  outstanding and no weight access or bias copy is in progress.
 - ``CORE_RESET`` is 1 while the core domain is in reset.
-- ``SETs_USED`` is 1 while a queued or in-flight match uses set s.
+- ``SETs_USED`` is 1 while a queued or in-flight match uses set s: from the
+  match's transfer until its result enters the output FIFO.
 - ``ERROR`` is ``ERR_INFO.VALID``.
 - ``QUEUE_COUNT`` is the number of matches in the queue, 0 to 128 (128 reads as
   0x80 with ``QUEUE_EMPTY`` 0).
+
+``ERR_ADDR_LO``, ``ERR_ADDR_HI`` and ``ERR_INFO`` capture the first error beat
+since the last clear or core reset; a beat in the core cycle of the clear is
+captured. A clear leaves the address and RRESP until the next capture, and a
+core reset sets them to 0.
 
 Register sets
 ~~~~~~~~~~~~~
@@ -493,7 +507,9 @@ feature maps at its addresses, the host writes ``COMMIT`` with the set's bit.
 The write is answered once the core has invalidated that set's tags and its
 copy, so a later match of the set loads its tiles anew. ``COMMIT`` is refused
 with SLVERR, and does nothing, while a set that it names is used and the head
-is not stopped.
+is not stopped. While ``ENABLE`` is 1, no match of the set may arrive from
+the first write until ``COMMIT`` is answered; otherwise rewrite the set with
+``ENABLE`` at 0 and ``STOPPED`` at 1.
 
 When ``ENABLE`` rises, the core invalidates both copies and every tag. This
 covers a control reset, which clears both sets while matches stay queued: the
@@ -513,8 +529,10 @@ rest of the word unchanged, by a read-modify-write inside the core.
 Each window access is passed to the core, which accepts it only if the head is
 stopped when the strobe arrives. An accepted access completes before the head
 can leave the stopped state. A refused one is answered with SLVERR, and the
-memory is left unchanged and a read returns zero. There is no order to keep
-between the window and the engine, because they never use the SRAM together.
+memory is left unchanged and a read returns zero. An update of several
+words is made with ``ENABLE`` at 0 and ``STOPPED`` at 1. There is no order to
+keep between the window and the engine, because they never use the SRAM
+together.
 
 The biases and requantizer settings are copied from the SRAM into registers
 each time the head leaves the stopped state, and after a core reset before the
@@ -549,7 +567,9 @@ Requests that meet
    * - register set rewrite and its use
      - the copy at the queue head decides; see *Register sets*
    * - ``ENABLE`` cleared and a match at the head
-     - a frame that has started finishes; no later frame takes a match
+     - a frame that has started finishes; no later frame takes a match. A
+       take decided before the ``clk`` edge that takes the write to ``CTRL``
+       still happens in the cycle after that edge.
    * - core reset and a match in the queue or in flight
      - the match is lost with no result; the host resends it
 
@@ -584,8 +604,8 @@ own clock after the port changes. The clocks must run during reset.
      - all of the above
      -
 
-The minimum length covers the synchronizer (two cycles), the clock-gate
-enable flop, which resets open (one cycle), and one gated edge, with margin.
+The specification derives the minimum lengths (section *Clocks, resets and
+modes*).
 
 While a domain is in reset, no port of that domain accepts a transfer:
 ``match_in_ready``, ``m_axi_arvalid``, ``s_axil_awready``,

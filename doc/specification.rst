@@ -147,7 +147,14 @@ tile (channels 0 to 15 and 16 to 31), at word address 16 ly + lx.
   coordinates match and its load has finished.
 
 Two image-B tiles are double-buffered: the correlator reads one while the
-other loads. The single image-A tile is reloaded on a miss. Its descriptor is
+other loads. A tile in either B buffer is resident. A buffer is free when the
+correlator is not reading it and it is not loading. A load for the head takes
+buffer 1 only when buffer 1 is free and buffer 0 is not free or holds the tile
+of the match last read into the look-ahead register, which may since have
+left the queue; otherwise it takes buffer 0. A look-ahead load takes buffer 0
+unless buffer 0 is not free or holds the head's tile. So when matches arrive
+one at a time, each B load replaces buffer 0 unless buffer 0 holds that last
+look-ahead tile. The single image-A tile is reloaded on a miss. Its descriptor is
 read into a register at the start of each frame, so the next keypoint's tile
 can load during the frame.
 
@@ -189,8 +196,11 @@ serves writes and two reads per frame, the head read and the look-ahead read,
 each in a fixed slot. ``match_in_ready`` is driven by a flop set one cycle
 ahead and is low for a transfer that would meet a read slot, so a burst of
 matches never delays the head (review finding R2). An accepted match is
-captured by a register on the free-running clock and written in the next
-cycle, so no clock gate decision can lose it.
+captured by a register behind its own clock gate and written in the next
+cycle. The gate's enable is registered together with ``match_in_ready``, from
+the same value or a transfer, so the gate is open in every cycle in which
+``match_in_ready`` is high and in the cycle after each transfer, and no clock
+gate decision can lose a match.
 
 Tile gather
 ~~~~~~~~~~~
@@ -270,9 +280,14 @@ reset, or none. No flop has an asynchronous reset, because ASAP7 has no scan
 flop with one. Every clock-gate enable flop resets to open, so every gated
 flop is clocked while its reset is active (review finding R6). The minimum
 reset lengths are in the interface note: 8 ``clk`` cycles for ``rst_n`` and 4
-``ctl_clk`` cycles for ``ctl_rst_n``. In the core they cover the
-synchronizer (2 cycles), the chain of three enable flops that open the run
-gate and then the stage gates (3) and one gated edge (1), 6 cycles in all.
+``ctl_clk`` cycles for ``ctl_rst_n``. The synchronizer delays a reset by two
+cycles and keeps its length. The deepest chain in the core needs the reset at
+four ``clk`` edges: three enable flops, each behind the gate that the one
+before it opens (the run gate, the output stage gate and the output unit's
+count gate), and then ``match_count`` behind the last gate. One more cycle
+covers a port change close to an edge: 5 ``clk`` cycles. In the control
+domain the gate enable flops and then the registers behind them need two
+edges, 3 ``ctl_clk`` cycles with the same allowance.
 
 A core reset alone empties the queue, the tags and the pipeline, lowers
 ``match_in_ready`` and withdraws any offered result, and the registers keep
