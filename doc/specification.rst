@@ -605,11 +605,11 @@ keeps 5 ps; it swapped three AND gates on that path and its neighbours
 Floorplan
 ---------
 
-The outline follows from the trial netlist at a starting utilization of 54%,
-counted as cells at scan-flop size plus macros over the core, and an aspect
-ratio of about 1.6 with the long sides north and south. The scripts derive
-every position from the outline by rule, so the floorplan follows a new
-netlist until the outline is fixed at RTL freeze.
+The outline was chosen from the trial netlist at a starting utilization of
+54%, counted as cells at scan-flop size plus macros over the core, and an
+aspect ratio of about 1.6 with the long sides north and south (section
+*Outline*). It is fixed: the flow's configuration gives the core, and the
+scripts derive every position from the outline by rule.
 
 - The six tile SRAMs (16.72 x 84 um each, pins on the M4 left edge) form one
   row across the east part of the core. From west to east: B tile 0, B tile 1
@@ -637,7 +637,7 @@ netlist until the outline is fixed at RTL freeze.
 Outline
 ~~~~~~~
 
-The outline is derived from the trial netlist as follows (floorplan of runs
+The outline was derived from the trial netlist as follows (floorplan of runs
 r03 and r09, which are identical):
 
 - Cells at scan-flop size take 9,511.4 um2 and the eight SRAMs 10,344.1 um2,
@@ -658,7 +658,10 @@ plus its height below the top of the core and rounded down to the 2.16 um
 grid of the macros, so the north band is 17.52 um and the south band takes
 the remaining 49.68 um.
 
-At RTL freeze this outline is fixed as a goal:
+At RTL freeze this outline was fixed. The flow's configuration sets the core
+(``CORE_SIZE``), the floorplan check in CI compares die and core with this
+table exactly and fails on any other outline, and the sign-off configuration
+holds the die area as a goal:
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +742,7 @@ The RTL is frozen from the commit that adds this section. From then on an
 RTL change needs a reason from a report, a review finding or a failing test,
 and its commit message names that reason. Line and branch coverage (at least
 90% each) runs in CI from the same commit. The outline above is fixed with
-the RTL, and the sign-off configuration holds it as a goal on the die area.
+the RTL (section *Outline*).
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
