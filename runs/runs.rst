@@ -377,3 +377,13 @@ record gives the tool's own lines.
      - 0 violations; SIGNOFF PASS
      - 81,635 cells, 56.7% of the core
      - r36_release_1_2.rst
+   * - r37
+     - 7ace1a7
+     - release 1.3's clean-checkout run with the outline fixed in the flow: every stage to GDS, sign-off with --record and --release, own checks
+     - +3.39 (sign-off)
+     - 0
+     - +2.06 ps SS, +3.90 ps TT, +1.71 ps FF (sign-off)
+     - none
+     - 0 violations; SIGNOFF PASS
+     - 81,635 cells, 56.7% of the core; the figures of r36
+     - r37_release_1_3.rst

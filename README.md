@@ -7,9 +7,68 @@ through a 25-16-16-4 INT8 network, and returns a subpixel position, a
 log-variance and a rescaled score. It is one flat ASAP7 macro with a
 1.0667 GHz core clock, a 533 MHz control clock and eight SRAMs.
 
-<img src="doc/images/krh_final_r36.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
+<img src="doc/images/krh_final_r37.png" width="480" alt="routed krh: SRAM row in the east, logic in the west and south">
+
+## Release 1.3: the outline fixed in the flow
+
+This is release 1.3 of `krh`. **It is signed off.** Its figures come from
+run r37: one uninterrupted `make signoff NUM_THREADS=12` from a clean
+checkout of commit 7ace1a7, in a folder beside the specification's locked
+limits and bench so that sign-off's `lock` check is judged, with an empty
+HOME, a plain PATH and a plain `build/` folder, from 13:57 to 17:54 UTC
+(3 hours 57 minutes). The run built every stage from synthesis to GDS, the ECO
+stage, the Vt trim, the whole `signoff run signoff/krh.toml --record`,
+every own check with its broken-input run, the power runs with their
+breakdown, the hand-off views, their comparison with the block's port
+timing and their check in a chip timer. Its sign-off ended in
+`SIGNOFF PASS krh: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with `signoff: every part ran to its end`. The release
+bars, `signoff run signoff/krh.toml --release` on the same layout, ended in
+`SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (`lock` and `record` passing).
+The release commit carries the tag `v1.3`; it differs from commit 7ace1a7
+only in documents, run records and the layout picture (the same image data
+as run r36's). No RTL changed since release 1.1, and the bench is held as
+locked.
+
+What changed since 1.2, and why:
+- The flow's configuration fixes the core at 243.216 x 151.200 um
+  (`CORE_SIZE`), so the die is 247.536 x 155.520 um whatever the netlist;
+  the floorplan stage no longer derives the outline from the synthesized
+  cell area, and stops if `CORE_SIZE` is missing or off the site and row
+  grid. Why: the outline is fixed at RTL freeze (specification,
+  *Floorplan*), and the derivation kept the die only while the netlist
+  stayed within a window of 35 um2; a netlist 36 um2 smaller would have
+  moved every macro and pin to a die 0.432 um narrower with every check
+  passing.
+- `make ci` compares the die and the core with the fixed outline exactly,
+  in database units (`ci-floorplan`), and shows that check failing on an
+  outline 0.432 um narrower (`ci-floorplan-broken`).
+- The interface note, the specification, the frame schedule and the review
+  table state four behaviours as the RTL has them (the `ERR_INFO` clear as
+  a core command, `STOPPED` following the queue's head register, the gated
+  input capture register, the minimum reset lengths derived once) and nine
+  rules that a user needed (the B buffer a tile load replaces, the error
+  capture after a clear, writes to read-only registers, the end of
+  `SETs_USED`, `TILE_COUNT` and tiles outside the map, the latency of a
+  core access, set rewrites and weight updates while `ENABLE` is 1, and
+  `ENABLE` cleared at a take).
+
+The hand-off of release 1.3 has the layout of release 1.2: every figure of
+run r36's record and of runs/signoff.csv came out the same in run r37 (run
+r37 record).
+
+Open after release 1.3 (each a project row of signoff/pending; details
+under *What is closed and what is open*): the quarter-rate aim, the
+full-rate window of the power runs, the views' port wire, the alignment of
+the two clocks at the pins, the cell count, the two power-only mutants, the
+ECO's full reroute, the reset ports' arcs, the views' single-value arcs and
+the chip-level work not run here.
+
+The picture at the top is the final layout of run r37, commit 7ace1a7
+(flow/picture.py on its final database).
 
 ## Release 1.2: clock power and the timing views in a chip timer
+
+Release 1.3 above supersedes this release; both have the same layout.
 
 This is release 1.2 of `krh`. **It is signed off.** Its figures come from
 run r36: one uninterrupted `make signoff NUM_THREADS=12` from a clean
@@ -81,16 +140,6 @@ r28, commit 505ec77), and a saving on the work per match raises the ratio. A tre
 latency balancing reached 38.4% at the tree stage but missed input setup
 into the free-running registers by 83 ps (run r31, a branch not taken).
 
-Open after release 1.2 (each a project row of signoff/pending; details
-under *What is closed and what is open*): the quarter-rate aim, the
-full-rate window of the power runs, the views' port wire and the alignment
-of the two clocks at the pins, and, untouched by this release, the cell
-count, the two power-only mutants, the ECO's full reroute, the reset ports'
-arcs, the views' single-value arcs and the chip-level work not run here.
-
-The picture at the top is the final layout of run r36, commit f498e70
-(flow/picture.py on
-its final database).
 
 
 ## Release 1.1: timing models from the block's own timing
@@ -197,39 +246,39 @@ and r23).
 
 ## Targets and measured results
 
-Figures from run r36 (commit f498e70, release 1.2's clean-checkout run)
+Figures from run r37 (commit 7ace1a7, release 1.3's clean-checkout run)
 unless a row names another run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 937.5 ps at SS with OCV, setup | WNS +3.4 ps, correlator product to partial-sum register; +165.1 ps at TT, +224.9 ps at FF | r36, f498e70 |
-| hold at SS, TT and FF, both modes | +2.1 ps at SS (`scan_in[15]` in shift), +3.9 ps at TT, +1.7 ps at FF (`m_axi_rdata[99]` into the read data register) | r36, f498e70 |
-| control and core trees within 20 ps at SS and FF | control tree 7.6 ps after the core tree at SS, 3.6 ps before it at FF (mean arrivals, sign-off extraction) | r36, f498e70 |
-| clock-pin slew at TT at most 60 ps | 35.9 ps; 0 of 8,412 pins over 60 ps | r36, f498e70 |
-| data slew at most 320 ps | worst 310.7 ps at SS (`u_noc.noc_out[77]_reg/D`), 0 pins over | r36, f498e70 |
-| one match every 28 cycles with tiles resident | 28 cycles per match | r36, f498e70 (bench) |
-| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r36, f498e70 |
-| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,868 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r36, f498e70 |
-| line and branch coverage at least 90% | 99.9% and 99.9% | r36, f498e70 |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r36, f498e70 |
-| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r36, f498e70 |
-| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r36, f498e70 |
-| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit); 56.7% of the core after routing | r36, f498e70 |
-| SLVT at most 32% of cells | 0% (RVT and LVT only) | r36, f498e70 |
-| idle power at most 15% of full rate | 10.5%, met (2.312 of 22.117 mW of standard-cell power) | r36, f498e70 |
-| quarter rate at most 40% of full rate | 39.1%, met (8.652 of 22.117 mW); the aim of 37% is missed (see Open) | r36, f498e70 |
-| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r36, f498e70 |
-| static IR drop within 2% per rail | VDD 0.98%, VSS 0.89% | r36, f498e70 |
-| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r36, f498e70 |
-| timing models no more optimistic than the block | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`), and read in OpenSTA as a one-instance wrapper at SS and FF they pass `views-sta` at every port once the measured clock-pin and driving-cell parts are taken out | r36, f498e70 |
-| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 28 passed with `--record`, `lock` judged and passing, 6 not applicable; with `--release`, SIGNOFF PASS: 29 passed, `record` passing | r36, f498e70 |
+| core clock 937.5 ps at SS with OCV, setup | WNS +3.4 ps, correlator product to partial-sum register; +165.1 ps at TT, +224.9 ps at FF | r37, 7ace1a7 |
+| hold at SS, TT and FF, both modes | +2.1 ps at SS (`scan_in[15]` in shift), +3.9 ps at TT, +1.7 ps at FF (`m_axi_rdata[99]` into the read data register) | r37, 7ace1a7 |
+| control and core trees within 20 ps at SS and FF | control tree 7.6 ps after the core tree at SS, 3.6 ps before it at FF (mean arrivals, sign-off extraction) | r37, 7ace1a7 |
+| clock-pin slew at TT at most 60 ps | 35.9 ps; 0 of 8,412 pins over 60 ps | r37, 7ace1a7 |
+| data slew at most 320 ps | worst 310.7 ps at SS (`u_noc.noc_out[77]_reg/D`), 0 pins over | r37, 7ace1a7 |
+| one match every 28 cycles with tiles resident | 28 cycles per match | r37, 7ace1a7 (bench) |
+| results bit-exact against the model | bench 16 of 16 items; gate-level bench 24 of 24 on the synthesized and final netlists | r37, 7ace1a7 |
+| RTL against the final netlist | 447 of 447 outputs and every register's clock and reset proved; 7,868 of 8,495 next states proved, the rest from 64 random runs of 20,000 cycles with 0 differences | r37, 7ace1a7 |
+| line and branch coverage at least 90% | 99.9% and 99.9% | r37, 7ace1a7 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic (at the bar) | r37, 7ace1a7 |
+| about 50,000 cells | 70,377 at synthesis, 65,967 without buffers and ties (missed, see Open) | r37, 7ace1a7 |
+| scan chains of at most 400 flops, one domain each | 24 chains, 313 to 352 flops (8,408); flush passes on the final netlist | r37, 7ace1a7 |
+| starting utilization 54%, outline fixed at freeze | 247.536 x 155.520 um die (38,496.8 um2, the goal's limit), set by the flow's configuration and compared exactly in `make ci`; 56.7% of the core after routing | r37, 7ace1a7 |
+| SLVT at most 32% of cells | 0% (RVT and LVT only) | r37, 7ace1a7 |
+| idle power at most 15% of full rate | 10.5%, met (2.312 of 22.117 mW of standard-cell power) | r37, 7ace1a7 |
+| quarter rate at most 40% of full rate | 39.1%, met (8.652 of 22.117 mW); the aim of 37% is missed (see Open) | r37, 7ace1a7 |
+| at least 90% of the head's own flops gated | 98.7%, met (7,729 of 7,828) | r37, 7ace1a7 |
+| static IR drop within 2% per rail | VDD 0.98%, VSS 0.89% | r37, 7ace1a7 |
+| signal routing on M1 to M7, no DRC | 0 router violations; routing, DRC and LVS checks pass | r37, 7ace1a7 |
+| timing models no more optimistic than the block | all four Liberty views agree with the block's port timing at every compared arc, tolerance 0.01 ps (`views-compare`), and read in OpenSTA as a one-instance wrapper at SS and FF they pass `views-sta` at every port once the measured clock-pin and driving-cell parts are taken out | r37, 7ace1a7 |
+| sign-off (`signoff run signoff/krh.toml`) | SIGNOFF PASS: 28 passed with `--record`, `lock` judged and passing, 6 not applicable; with `--release`, SIGNOFF PASS: 29 passed, `record` passing | r37, 7ace1a7 |
 
 Figures that rest on the SRAMs' typical-only Liberty views are estimates.
 
 ## What is closed and what is open
 
 The commit of every run named below is in the run table in runs/ (for
-release 1.2's run r36, commit f498e70).
+release 1.3's run r37, commit 7ace1a7).
 
 Closed:
 - The specification, the interface note, the frame schedule, the
@@ -239,7 +288,7 @@ Closed:
 - The bit-exact model (model/) writes the bench's cases (tests/cases/). The
   RTL is complete at full size with `LANES` = 32. The self-checking bench
   passes all twelve runs on the RTL and, from four start states, on the
-  synthesized and final netlists (run r36).
+  synthesized and final netlists (run r37).
 - The flow runs from synthesis to GDS under make: floorplan, power grid,
   scan stitched by location, placement, clock trees with balanced gated
   branches, global and detailed routing, the ECO stage on extracted wires,
@@ -265,6 +314,14 @@ Closed:
 - Release 1.2's clean-checkout run, beside the locked limits and bench so
   that `lock` is judged: `make signoff` with `--record`, then `--release`
   (run r36, commit f498e70), as for release 1.1 (run r27, commit 0faa65b).
+- The outline fixed at RTL freeze is set in the flow's configuration
+  (`CORE_SIZE`), and `make ci` compares die and core with it exactly and
+  shows that check failing on an outline 0.432 um narrower; release 1.3's
+  clean-checkout run gave release 1.2's layout with every figure unchanged
+  (run r37, commit 7ace1a7).
+- The interface note, the specification, the frame schedule and the review
+  table state what the RTL does at the ports where they differed or were
+  silent (commits e57954a and 776a3b1).
 - Every miss of run r09 is closed at its cause: setup at SS (registered
   tile write data, run r12; ECO sizing, run r22), hold at every corner (ECO
   on extracted wires, Vt trim), clock-pin slew (26.1 ps at TT, none over
@@ -279,25 +336,25 @@ Closed:
 
 Open:
 - Quarter-rate power is 39.1% of full rate, below the limit of 40% but
-  above the aim of 37% (run r36, commit f498e70), after three attempts on
+  above the aim of 37% (run r37, commit 7ace1a7), after three attempts on
   the clock tree (runs r29 to r31, commits 55724ec, 33ac410 and a branch
   not taken). The full-rate run's window holds 115
   matches in 152 frames and the quarter-rate window 39, so quarter rate does
   0.339 of the full-rate work, and 37% needs about 1.1 mW off every run
-  (runs r28 and r36, commits 505ec77 and f498e70). The bench and the power
+  (runs r28 and r37, commits 505ec77 and 7ace1a7). The bench and the power
   measurement are held as
   locked, so the full-rate window stays as it is (row `full_rate_window`).
 - The timing views lack the port wire's delay on inputs (AXI4-Lite input
   setup up to 12.9 ps optimistic in a chip timer, where the block has
   262.7 ps of slack), and block sign-off places `clk` 40.4 ps after
-  `ctl_clk` at the pins at SS, which chip integration must keep (run r36,
-  commit f498e70;
+  `ctl_clk` at the pins at SS, which chip integration must keep (run r37,
+  commit 7ace1a7;
   integration notes, *Alignment of the two clocks*).
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
-  65,967 without buffers and ties (run r36). No allowed `LANES` value comes
+  65,967 without buffers and ties (run r37). No allowed `LANES` value comes
   near 50,000 cells (run r01).
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
-  logic, run r36). Ten survivors change nothing that a bench at the ports
+  logic, run r37). Ten survivors change nothing that a bench at the ports
   can see, among them the two that change only power (the image-A tile read
   in every cycle, the gather's load gate held open): the bench may not
   reach inside the design, and the mutant netlist has no SRAM enable or
@@ -345,7 +402,7 @@ Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage through `signoff`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: bench, mutants and coverage through `signoff`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check (`ci-floorplan`, with die and core compared exactly with the fixed outline) with its broken-input run (`ci-floorplan-broken`) |
 | `make signoff` (or `make`) | every stage from synthesis to GDS (with the ECO stage and the Vt trim after routing), then the whole `signoff run signoff/krh.toml`, the layout picture, the own layout checks, the scan flush, the reset simulation, their broken-input runs, the power runs with their breakdown, the hand-off views, their comparison with the block's port timing and their check in a chip timer; it fails if any part does |
 | `make synth`, `place`, `cts`, `grt`, `route`, `eco`, `trim`, `final` | the flow up to that stage; reports in `build/krh/reports/` |
 | `make views` | the hand-off views in `build/krh/views/` |
@@ -367,13 +424,14 @@ from a fresh clone with an empty HOME (run r24).
 
 These stand beside `signoff` and are the project's own. Each was seen to fail
 on a broken input (targets ending in `-broken`, runs r06 and r09, and again
-on the release layout in runs r23, r24, r27 and r36).
+on the release layout in runs r23, r24, r27, r36 and r37).
 
 | check | what it judges |
 |---|---|
+| `ci-floorplan` (in `make ci`) | die and core exactly at the fixed outline (247.536 x 155.520 um, core 243.216 x 151.200 um from 2.16 um), utilization at the floorplan, macro keep-outs, orientation and grid, pins by edge, scan chains; `ci-floorplan-broken` narrows the outline by 0.432 um in memory and must fail at die and core (run r37) |
 | `scan-flush` | a pattern shifted through all 24 chains of the final netlist arrives at `scan_out` with the traced length and inversion |
 | `reset-sim` | four-state Icarus run of the final netlist: no control output is unknown after both minimum-length resets |
 | `own-checks` | utilization, macro keep-outs, SLVT share (at most 32%), share of the head's own flops behind clock gates (at least 90%) |
 | `power` | idle and quarter-rate standard-cell power against full rate (at most 15% and 40%) |
-| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (runs r25, r27 and r36; seen to fail on two altered views in each) |
-| `views-sta` | every port arc of the Liberty views in a chip timer against the block's own port slack; fails where the wrapper is more than 0.01 ps optimistic once the measured parts of the clock pins and the data driving cell are taken out (runs r32 and r36; seen to fail on two altered views) |
+| `views-compare` | every port arc of the Liberty views against the block's own port timing, tolerance 0.01 ps (runs r25, r27, r36 and r37; seen to fail on two altered views in each) |
+| `views-sta` | every port arc of the Liberty views in a chip timer against the block's own port slack; fails where the wrapper is more than 0.01 ps optimistic once the measured parts of the clock pins and the data driving cell are taken out (runs r32, r36 and r37; seen to fail on two altered views) |
