@@ -96,6 +96,9 @@ in the same folder, on the same layout, from 17:55 to 18:15::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS krh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A fresh clone of f0baefa, the commit that records this run, passed
+``.ci/run`` with an empty HOME (``ci: every part passed``, 14.3 minutes).
+
 Own checks and power
 --------------------
 
