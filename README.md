@@ -53,8 +53,8 @@ What changed since 1.2, and why:
   `ENABLE` cleared at a take).
 
 The hand-off of release 1.3 has the layout of release 1.2: every figure of
-run r36's record and of runs/signoff.csv came out the same in run r37 (run
-r37 record).
+run r36's record (commit f498e70) and of runs/signoff.csv came out the same
+in run r37, commit 7ace1a7 (run r37 record).
 
 Open after release 1.3 (each a project row of signoff/pending; details
 under *What is closed and what is open*): the quarter-rate aim, the
@@ -288,7 +288,7 @@ Closed:
 - The bit-exact model (model/) writes the bench's cases (tests/cases/). The
   RTL is complete at full size with `LANES` = 32. The self-checking bench
   passes all twelve runs on the RTL and, from four start states, on the
-  synthesized and final netlists (run r37).
+  synthesized and final netlists (run r37, commit 7ace1a7).
 - The flow runs from synthesis to GDS under make: floorplan, power grid,
   scan stitched by location, placement, clock trees with balanced gated
   branches, global and detailed routing, the ECO stage on extracted wires,
@@ -351,10 +351,10 @@ Open:
   commit 7ace1a7;
   integration notes, *Alignment of the two clocks*).
 - The cell count is 40% above the planned size: 70,377 cells at synthesis,
-  65,967 without buffers and ties (run r37). No allowed `LANES` value comes
+  65,967 without buffers and ties (run r37, commit 7ace1a7). No allowed `LANES` value comes
   near 50,000 cells (run r01).
 - Mutants pass at the bar (26 of 30 over all modules, 14 of 20 in control
-  logic, run r37). Ten survivors change nothing that a bench at the ports
+  logic, run r37, commit 7ace1a7). Ten survivors change nothing that a bench at the ports
   can see, among them the two that change only power (the image-A tile read
   in every cycle, the gather's load gate held open): the bench may not
   reach inside the design, and the mutant netlist has no SRAM enable or
@@ -428,7 +428,7 @@ on the release layout in runs r23, r24, r27, r36 and r37).
 
 | check | what it judges |
 |---|---|
-| `ci-floorplan` (in `make ci`) | die and core exactly at the fixed outline (247.536 x 155.520 um, core 243.216 x 151.200 um from 2.16 um), utilization at the floorplan, macro keep-outs, orientation and grid, pins by edge, scan chains; `ci-floorplan-broken` narrows the outline by 0.432 um in memory and must fail at die and core (run r37) |
+| `ci-floorplan` (in `make ci`) | die and core exactly at the fixed outline (247.536 x 155.520 um, core 243.216 x 151.200 um from 2.16 um), utilization at the floorplan, macro keep-outs, orientation and grid, pins by edge, scan chains; `ci-floorplan-broken` narrows the outline by 0.432 um in memory and must fail at die and core (run r37, commit 7ace1a7) |
 | `scan-flush` | a pattern shifted through all 24 chains of the final netlist arrives at `scan_out` with the traced length and inversion |
 | `reset-sim` | four-state Icarus run of the final netlist: no control output is unknown after both minimum-length resets |
 | `own-checks` | utilization, macro keep-outs, SLVT share (at most 32%), share of the head's own flops behind clock gates (at least 90%) |
